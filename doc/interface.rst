@@ -63,10 +63,10 @@ edges of dec_clk and the receiver must centre its own sampling point. The
 symbol sent first of each pair leaves on the rising edge. Between decisions
 the link sends K28.5.
 
-BUSY leaves through an output register on the fast-control clock, so the pin
-reads low until PLL_UR locks, and it is asserted within three fast-control
-cycles of the lock. It stays asserted whenever the system domain is in reset
-or its PLL is unlocked. It is a level with no timing relation to
+BUSY leaves straight from its register in the fabric, which the system
+reset sets asynchronously, so the pin is asserted from configuration on,
+before either PLL locks. It stays asserted whenever the system domain is in
+reset or its PLL is unlocked. It is a level with no timing relation to
 dec_clk, so the central trigger must synchronize it. While BUSY is asserted the central trigger
 must not send triggers. Tags that are triggered anyway are still queued and
 answered.

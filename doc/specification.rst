@@ -2493,6 +2493,17 @@ its reset synchronizer. No port accepts a transfer while the logic behind it
 is in reset, and every FIFO holds ``wr_ready`` low until both of its sides
 are out of reset.
 
+A domain whose units lie far apart on the die has several synchronizers of
+the same source, one next to each unit, so that no reset net crosses the
+die. The pattern domain has one per sector chain, one for the event builder
+and one for its registers. The system domain has one each for the SRAM
+buffer, the MAC, the stack, the register bus with the flash updater, and
+the BUSY logic, and the fast-control domain one for the receiver and one for
+the decision sender. Copies of one source can release one cycle apart. No
+unit sends anything to another in the first cycles after a reset (a link
+must align, fast control must train, and a frame or access must arrive
+first), so the spread has no effect.
+
 ==============  ===============================  ===================================
 Domain          Reset sources                    What a reset of this domain alone does
 ==============  ===============================  ===================================
@@ -2832,22 +2843,28 @@ Normal operation
 ~~~~~~~~~~~~~~~~
 
 ``bus_ready`` is high while no access is outstanding and the system domain
-is out of reset. In the cycle after a request is taken, ``reg_bus`` presents
-it to one block with address bits 11:2 as ``reg_address``. Address bits 1:0
-are ignored. ``bus_done`` follows one cycle after the block's ``reg_done``
-or the bridge's ``sys_done``. The blocks of this section answer one cycle
-after ``reg_valid`` and never hold an access back. In ``regs-test`` the
-answer came this many system cycles after the request was taken:
+is out of reset. A request that is taken is registered first and decoded in
+the next cycle, and in the cycle after that ``reg_bus`` presents it to one
+block with address bits 11:2 as ``reg_address``. Address bits 1:0 are
+ignored. ``bus_done`` follows one cycle after the block's ``reg_done`` or
+the bridge's ``sys_done``. The blocks of this section answer one cycle after
+``reg_valid`` and never hold an access back. In ``regs-test`` the answer
+came this many system cycles after the request was taken:
 
 =============================================  ======
 Block                                          Cycles
 =============================================  ======
-0, card                                        3
-7, a system block that answers with reg_valid  2
-11, flash updater, one cycle late              3
-1 (link 0), 5 (fast control), both at 100 MHz  10
+0, card                                        4
+7, a system block that answers with reg_valid  3
+11, flash updater, one cycle late              4
+1 (link 0), 5 (fast control), both at 100 MHz  11
 6, pattern at 90 MHz                           11
+10, PHY receive at 125 MHz                     12
 =============================================  ======
+
+In the card, each system block (7, 8, 9 and 11) sits behind a register slice
+(``reg_slice``) that registers the access toward the block and the answer
+back, so those blocks answer two cycles later than in ``regs-test``.
 
 Errors
 ~~~~~~
@@ -2858,15 +2875,15 @@ in an error at once never reaches a block:
 =================================================  =============================================
 Case                                               Answer
 =================================================  =============================================
-Any of address bits 31:16 set, or block 12 to 15   Error one cycle after the request is taken
-Far domain in reset, or its clock without an       Error three cycles after the request is taken
+Any of address bits 31:16 set, or block 12 to 15   Error two cycles after the request is taken
+Far domain in reset, or its clock without an       Error four cycles after the request is taken
 edge for 16 system cycles
 Far domain reset or stopped while the access       Error when the far reset takes the access, or
-crosses                                            after 256 cycles (259 measured with the
+crosses                                            after 256 cycles (260 measured with the
                                                    pattern clock stopped)
 Next access to a domain whose cancel is not        Error at once
 acknowledged yet
-System block silent for 256 cycles                 Error (257 cycles measured)
+System block silent for 256 cycles                 Error (258 cycles measured)
 =================================================  =============================================
 
 A system block must answer within 256 cycles. An answer that comes later is

@@ -142,11 +142,12 @@ The jitter of PLL_UR moves the clock and the data together, so it is not a
 term. Note that a receiver which samples on the ``dec_clk`` edges themselves
 has no margin at all.
 
-BUSY leaves through an ODDRX1F with both inputs equal, so it is a level that
-changes only after a rising edge of the fast-control clock, with the same
-output delay as ``dec_data``. It has no timing relation to ``dec_clk`` that
-the interface promises, and the central trigger must synchronize it. While
-the fast-control clock is stopped, BUSY keeps its last level.
+BUSY leaves straight from its fabric register, without an output register
+in the I/O cell, so its output delay depends on the route and is bounded by
+no constraint. It is a level with no timing relation to ``dec_clk`` that the
+interface promises, and the central trigger must synchronize it. While the
+fast-control clock is stopped, BUSY keeps its last level, and the system
+reset sets it at any time.
 
 RGMII transmit
 --------------

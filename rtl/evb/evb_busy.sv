@@ -37,10 +37,18 @@ module evb_busy
   assign release_busy = sram_below_low && ring_below_low &&
                         queue_level < (QUEUE_LOG2 + 1)'(QUEUE_LOW);
 
+  // Start asserted, as the system reset sets it from configuration on, so that BUSY is known
+  // at the pin before any clock runs
+  /* verilator lint_off PROCASSINIT */
+  logic busy_level = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk or posedge sys_not_ready) begin
-    if (sys_not_ready) busy_d <= 1'b1;
-    else if (set_busy) busy_d <= 1'b1;
-    else if (release_busy) busy_d <= 1'b0;
+    if (sys_not_ready) busy_level <= 1'b1;
+    else if (set_busy) busy_level <= 1'b1;
+    else if (release_busy) busy_level <= 1'b0;
   end
+
+  assign busy_d = busy_level;
 
 endmodule

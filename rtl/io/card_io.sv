@@ -206,15 +206,17 @@ module card_io (
   // Drive the decision link and BUSY
   logic dec_clk_ddr;
   logic dec_data_ddr;
-  logic busy_ddr;
 
   ODDRX1F dec_clk_forward (.SCLK(fc_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(dec_clk_ddr));
   ODDRX1F dec_data_output (.SCLK(fc_clk), .RST(1'b0), .D0(dec_d[0]), .D1(dec_d[1]), .Q(dec_data_ddr));
-  ODDRX1F busy_output (.SCLK(fc_clk), .RST(1'b0), .D0(busy_d), .D1(busy_d), .Q(busy_ddr));
 
   OB dec_clk_buffer (.I(dec_clk_ddr), .O(dec_clk_pad));
   OB dec_data_buffer (.I(dec_data_ddr), .O(dec_data_pad));
-  OB busy_buffer (.I(busy_ddr), .O(busy_pad));
+
+  // Drive BUSY straight from its fabric register
+  // An output register on the fast-control clock would read low from configuration until
+  // PLL_UR locks, while the fabric register is set asynchronously by the system reset.
+  OB busy_buffer (.I(busy_d), .O(busy_pad));
 
   // Derive the pattern clock in PLL_LR from the fast-control clock
   (* LOC = "EHXPLL_LR", ICP_CURRENT = "12", LPF_RESISTOR = "8",

@@ -14,7 +14,9 @@ module cdc_reset_sync (
   /* verilator lint_on PROCASSINIT */
 
   // Assert at once and release on the second clock edge after rst_in falls
-  always_ff @(posedge clk or posedge rst_in) begin
+  // The flops are kept because synthesis otherwise merges every synchronizer of one source
+  // into one, which undoes the copies given to units on opposite sides of the die.
+  (* keep *) always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in) begin
       cdc_meta <= 1'b1;
       cdc_hold <= 1'b1;

@@ -54,6 +54,30 @@ module reg_bus
   output logic             pattern_reset
 );
 
+  // Take each request into a register first
+  // The stack's request logic and the block decode below are each a deep cone, and in the
+  // whole card they sit far apart, so the request is registered before it is decoded.
+  logic        request_pending;
+  logic [31:2] request_address;
+  logic        request_write;
+  logic [31:0] request_write_data;
+  logic        waiting;
+
+  assign bus_ready = !rst && !request_pending && !waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_pending <= 1'b0;
+    end else if (bus_valid && bus_ready) begin
+      request_pending <= 1'b1;
+      request_address <= bus_address[31:2];
+      request_write <= bus_write;
+      request_write_data <= bus_write_data;
+    end else begin
+      request_pending <= 1'b0;
+    end
+  end
+
   // Decode the block
   logic       card_hit;
   logic [6:0] far_hit;
@@ -63,8 +87,8 @@ module reg_bus
     card_hit = 1'b0;
     far_hit = '0;
     sys_hit = '0;
-    if (bus_address[31:16] == 16'd0) begin
-      case (bus_address[15:12])
+    if (request_address[31:16] == 16'd0) begin
+      case (request_address[15:12])
         BLOCK_CARD:    card_hit = 1'b1;
         BLOCK_LINK0:   far_hit[0] = 1'b1;
         BLOCK_LINK1:   far_hit[1] = 1'b1;
@@ -82,12 +106,10 @@ module reg_bus
     end
   end
 
-  // Accept one access at a time
-  logic waiting;
+  // Start one access at a time
   logic take;
 
-  assign bus_ready = !rst && !waiting;
-  assign take = bus_valid && bus_ready;
+  assign take = request_pending;
 
   // Hold the access and start it on the next cycle
   logic [9:0]  word;
@@ -135,9 +157,9 @@ module reg_bus
       sys_selected <= '0;
       bus_error <= 1'b0;
     end else if (take) begin
-      word <= bus_address[11:2];
-      write <= bus_write;
-      write_data <= bus_write_data;
+      word <= request_address[11:2];
+      write <= request_write;
+      write_data <= request_write_data;
       wait_cycles <= '0;
       // Refuse an unmapped address, or a bridge that is still busy, at once
       if (!card_hit && (far_hit & bridge_ready) == '0 && sys_hit == '0) begin

@@ -101,6 +101,13 @@ module card_core
     .rst_out(evb_pattern_rst)
   );
 
+  // Give the decision sender its own fast-control reset synchronizer
+  // The shared one sits at the fast-control receiver and reached the sender's queue through the
+  // result FIFO's flush terms with 4 ns of route.
+  logic evb_fc_rst;
+
+  cdc_reset_sync u_evb_fc_reset (.clk(fc_clk), .rst_in(!pll_fc_locked), .rst_out(evb_fc_rst));
+
   // Give each system-domain unit its own reset synchronizer
   // One shared system reset crossed the die into the stack's receiver and the SRAM buffer
   // through their ready terms and limited the system clock in full place and route.
@@ -150,6 +157,13 @@ module card_core
   logic [3:0]       sys_reg_done;
   logic [3:0][31:0] sys_reg_read_data;
 
+  logic [3:0]       block_reg_valid;
+  logic [3:0][9:0]  block_reg_address;
+  logic [3:0]       block_reg_write;
+  logic [3:0][31:0] block_reg_write_data;
+  logic [3:0]       block_reg_done;
+  logic [3:0][31:0] block_reg_read_data;
+
   // Sector chains
   logic [3:0]            link_aligned;
   logic [3:0]            raw_valid;
@@ -174,6 +188,15 @@ module card_core
     logic [15:0]     code_error_count;
     logic [15:0]     structure_error_count;
     logic [15:0]     misplaced_comma_count;
+    logic            sector_rst;
+
+    // Give each sector chain its own pattern reset synchronizer
+    // One shared synchronizer reached the fitters of all four sectors across the die and
+    // limited the pattern clock in full place and route.
+    cdc_reset_sync u_sector_reset (
+      .clk(pattern_clk), .rst_in(!pll_pattern_locked || !pll_fc_locked || register_pattern_reset),
+      .rst_out(sector_rst)
+    );
 
     // Receive the link and cross into the pattern domain
     link_rx_fifo u_link (
@@ -187,7 +210,7 @@ module card_core
       .aligned(link_aligned[sector]), .realign_count(realign_count),
       .code_error_count(code_error_count), .structure_error_count(structure_error_count),
       .misplaced_comma_count(misplaced_comma_count),
-      .pattern_clk(pattern_clk), .pattern_rst(pattern_rst),
+      .pattern_clk(pattern_clk), .pattern_rst(sector_rst),
       .hit_valid(hit_valid), .hit_data(hit_data), .hit_ready(hit_ready), .hit_abort(hit_abort)
     );
 
@@ -204,7 +227,7 @@ module card_core
 
     // Fill hit maps and find roads
     sector_pattern u_pattern (
-      .clk(pattern_clk), .rst(pattern_rst),
+      .clk(pattern_clk), .rst(sector_rst),
       .hit_valid(hit_valid), .hit_word(hit_fifo_word_t'(hit_data)), .hit_ready(hit_ready),
       .hit_abort(hit_abort),
       .out_item(pattern_item), .out_valid(pattern_valid), .out_ready(pattern_ready),
@@ -213,7 +236,7 @@ module card_core
 
     // Fit accepted roads
     segment_fitter u_fitter (
-      .clk(pattern_clk), .rst(pattern_rst),
+      .clk(pattern_clk), .rst(sector_rst),
       .in_item(pattern_item), .in_valid(pattern_valid), .in_ready(pattern_ready),
       .out_item(sector_item[sector]), .out_valid(sector_valid[sector]),
       .out_ready(sector_ready[sector])
@@ -290,7 +313,7 @@ module card_core
   logic [15:0] forced_missing_count;
 
   evb_top u_evb (
-    .fc_clk(fc_clk), .fc_rst(fc_rst),
+    .fc_clk(fc_clk), .fc_rst(evb_fc_rst),
     .trigger_valid(trigger_valid), .trigger_tag(trigger_tag), .fc_aligned(fc_aligned),
     .decision_min_segments(decision_min_segments),
     .dec_d(dec_d), .busy_d(busy_d),
@@ -359,9 +382,10 @@ module card_core
     .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_ready(ro_ready),
     .above_high(sram_above_high), .below_low(sram_below_low),
     .ring_above_high(ring_above_high), .ring_below_low(ring_below_low),
-    .reg_valid(sys_reg_valid[0]), .reg_address(sys_reg_address), .reg_write(sys_reg_write),
-    .reg_write_data(sys_reg_write_data), .reg_done(sys_reg_done[0]),
-    .reg_read_data(sys_reg_read_data[0])
+    .reg_valid(block_reg_valid[0]), .reg_address(block_reg_address[0]),
+    .reg_write(block_reg_write[0]), .reg_write_data(block_reg_write_data[0]),
+    .reg_done(block_reg_done[0]),
+    .reg_read_data(block_reg_read_data[0])
   );
 
   // Ethernet MAC
@@ -392,9 +416,9 @@ module card_core
     .rgmii_tx_ctl_rise(rgmii_tx_ctl_rise), .rgmii_tx_ctl_fall(rgmii_tx_ctl_fall),
     .mdc_o(mdc_o), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_i),
     .phy_reset_n_o(phy_reset_n_o), .phy_int_n_i(phy_int_n_i),
-    .mac_reg_valid(sys_reg_valid[1]), .mac_reg_address(sys_reg_address),
-    .mac_reg_write(sys_reg_write), .mac_reg_write_data(sys_reg_write_data),
-    .mac_reg_done(sys_reg_done[1]), .mac_reg_read_data(sys_reg_read_data[1]),
+    .mac_reg_valid(block_reg_valid[1]), .mac_reg_address(block_reg_address[1]),
+    .mac_reg_write(block_reg_write[1]), .mac_reg_write_data(block_reg_write_data[1]),
+    .mac_reg_done(block_reg_done[1]), .mac_reg_read_data(block_reg_read_data[1]),
     .phy_rx_clk(phy_rx_clk), .phy_rx_rst(phy_rx_rst),
     .rgmii_rxd_rise(rgmii_rxd_rise), .rgmii_rxd_fall(rgmii_rxd_fall),
     .rgmii_rx_ctl_rise(rgmii_rx_ctl_rise), .rgmii_rx_ctl_fall(rgmii_rx_ctl_fall),
@@ -434,9 +458,10 @@ module card_core
     .bus_valid(bus_valid), .bus_ready(bus_ready), .bus_address(bus_address),
     .bus_write(bus_write), .bus_write_data(bus_write_data), .bus_done(bus_done),
     .bus_error(bus_error), .bus_read_data(bus_read_data),
-    .reg_valid(sys_reg_valid[2]), .reg_address(sys_reg_address), .reg_write(sys_reg_write),
-    .reg_write_data(sys_reg_write_data), .reg_done(sys_reg_done[2]),
-    .reg_read_data(sys_reg_read_data[2]),
+    .reg_valid(block_reg_valid[2]), .reg_address(block_reg_address[2]),
+    .reg_write(block_reg_write[2]), .reg_write_data(block_reg_write_data[2]),
+    .reg_done(block_reg_done[2]),
+    .reg_read_data(block_reg_read_data[2]),
     .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_ready(ro_ready)
   );
 
@@ -460,12 +485,32 @@ module card_core
     .link_reset(register_link_reset), .pattern_reset(register_pattern_reset)
   );
 
+  // Register each system block's port next to the block
+  // The register bus sits between blocks on opposite sides of the die, and its address and
+  // strobes fed their register read logic directly.
+  logic [3:0] block_rst;
+
+  assign block_rst = {bus_rst, stack_rst, mac_rst, sram_rst};
+
+  for (genvar block = 0; block < 4; block++) begin : g_reg_slice
+    reg_slice u_slice (
+      .clk(system_clk), .rst(block_rst[block]),
+      .in_valid(sys_reg_valid[block]), .in_address(sys_reg_address), .in_write(sys_reg_write),
+      .in_write_data(sys_reg_write_data), .in_done(sys_reg_done[block]),
+      .in_read_data(sys_reg_read_data[block]),
+      .out_valid(block_reg_valid[block]), .out_address(block_reg_address[block]),
+      .out_write(block_reg_write[block]), .out_write_data(block_reg_write_data[block]),
+      .out_done(block_reg_done[block]), .out_read_data(block_reg_read_data[block])
+    );
+  end
+
   // Flash updater and reload
   flash_updater u_flash (
     .clk(system_clk), .rst(bus_rst),
-    .reg_valid(sys_reg_valid[3]), .reg_address(sys_reg_address), .reg_write(sys_reg_write),
-    .reg_write_data(sys_reg_write_data), .reg_done(sys_reg_done[3]),
-    .reg_read_data(sys_reg_read_data[3]),
+    .reg_valid(block_reg_valid[3]), .reg_address(block_reg_address[3]),
+    .reg_write(block_reg_write[3]), .reg_write_data(block_reg_write_data[3]),
+    .reg_done(block_reg_done[3]),
+    .reg_read_data(block_reg_read_data[3]),
     .flash_clk_o(flash_clk_o), .flash_cs_n_o(flash_cs_n_o), .flash_dq_o(flash_dq_o),
     .flash_dq_oe(flash_dq_oe), .flash_dq_i(flash_dq_i), .reload_n_o(reload_n_o)
   );

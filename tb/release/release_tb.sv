@@ -336,6 +336,12 @@ module release_tb;
   realtime busy_release = -1.0;
   realtime busy_asserted = -1.0;
 
+  // Take a level that is already asserted at time zero, which raises no event
+  initial begin
+    #1;
+    if (busy === 1'b1 && busy_asserted < 0.0) busy_asserted = $realtime;
+  end
+
   always @(busy) begin
     if (busy === 1'b1 && busy_asserted < 0.0) busy_asserted = $realtime;
     if (busy === 1'b0 && busy_asserted >= 0.0) busy_release = $realtime;

@@ -379,7 +379,7 @@ module tb_reg_bus;
     reset_in[2] <= 1'b1;
     repeat (10) @(posedge clk);
     earlier = far_requests[2];
-    expect_error(1'b0, 32'h3000, 3, "link 2 in reset");
+    expect_error(1'b0, 32'h3000, 4, "link 2 in reset");
     expect_read(32'h5048, 32'd3, "fast control after link 2");
     reset_in[2] <= 1'b0;
     wait_ready(2);
@@ -389,7 +389,7 @@ module tb_reg_bus;
     $display("test clock_stopped");
     clock_on[5] <= 1'b0;
     repeat (40) @(posedge clk);
-    expect_error(1'b0, 32'h6000, 3, "pattern clock stopped");
+    expect_error(1'b0, 32'h6000, 4, "pattern clock stopped");
     expect_read(32'hB008, 32'h0, "flash status right after the pattern error");
     clock_on[5] <= 1'b1;
     wait_ready(5);
@@ -421,7 +421,7 @@ module tb_reg_bus;
     while (link_reset[0] && high_cycles < 100) begin @(posedge clk); high_cycles++; end
     $display("  link 0 reset held %0d cycles after the answer", high_cycles);
     if (high_cycles < 13 || high_cycles > 16) fail($sformatf("link reset held %0d cycles", high_cycles));
-    expect_error(1'b0, 32'h1000, 3, "link 0 during its reset");
+    expect_error(1'b0, 32'h1000, 4, "link 0 during its reset");
     // Issue accesses back to back from the first cycle after the reset ends
     cycles = 0;
     do begin
