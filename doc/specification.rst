@@ -399,8 +399,9 @@ consecutive cycles, which only a relock on a misplaced comma can make, lose
 the first one. The table word holds the data byte, the control flag, the
 class of the symbol (K28.3, K28.5, K27.7 or K29.7), whether the group is
 invalid, the running disparity that the group requires and the disparity
-after it. Each lane then checks the group against its own running disparity
-in the cycle after the read.
+after it. The table word is registered once more, and each lane then checks
+the group against its own running disparity in the second cycle after the
+read.
 
 Each lane writes its decoded symbols (data, control flag, class, error flag)
 into an eight-symbol deskew queue. While deskewing, every lane drops symbols
@@ -501,12 +502,12 @@ The limits are set by what a real loss looks like:
 Loss                                       What the receiver sees             Declared after
 =========================================  =================================  ==============
 Lane slipped by one to nine bits, idle     A misplaced comma in every K28.5   Second comma,
-                                           of that lane, every 2.5 cycles     8 cycles
+                                           of that lane, every 2.5 cycles     9 to 12 cycles
 Lane slipped by bits in a sub-event, or    An error in nearly every word      Eighth error
-a lane with noise                                                             word, 45 to 94
+a lane with noise                                                             word, 50 to 91
                                                                               cycles
 Lane slipped by a whole symbol             Every K28.3, K27.7 and K29.7 word  Fourth K28.3,
-                                           split over two words, two error    152 cycles
+                                           split over two words, two error    153 cycles
                                            words each
 =========================================  =================================  ==============
 
@@ -609,10 +610,14 @@ Decoding table             1,024 x 18, two read ports   1
 The four receivers therefore take 12 EBRs instead of 8, and the card's plan
 grows from 152 to 156 of the 208 EBRs (75 %). The table replaces the four lane
 decoders, which took about 190 LUT positions each. The receiver alone
-(``make link-ooc``) packs into 1,338 LUT positions, counting each carry cell
-as two LUTs and each LUT RAM cell as six (964 LUT4, 139 CCU2C, 16 DPR16X4),
+(``make link-ooc``) packs into 1,307 LUT positions, counting each carry cell
+as two LUTs and each LUT RAM cell as six (929 LUT4, 141 CCU2C, 16 DPR16X4),
 against 2,132 before the table. That is still above the 1,000 LUTs of the
-budget. Synthesized with the hierarchy kept, the hit FIFO takes 142 positions,
+budget. Every decision of the lanes, the deskew queues, the alignment and the
+framer is registered before it steers a state machine, a counter or a wide
+enable, which takes 1,218 flip-flops, because the routes inside one receiver
+are long in a full device. The breakdown below was taken before that
+change. Synthesized with the hierarchy kept, the hit FIFO takes 142 positions,
 the four gearboxes 263, the shared decoder 45 and the rest of ``link_rx`` 921.
 Of these, the framer takes about 300, the deskew queues about 150 and the four
 16-bit counters about 80.

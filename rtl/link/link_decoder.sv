@@ -107,12 +107,27 @@ module link_decoder
 
   logic [17:0] word_a;
   logic [17:0] word_b;
+  logic [17:0] held_a;
+  logic [17:0] held_b;
   logic [3:0]  read_valid;
   logic [3:0]  read_mark;
+  logic [3:0]  held_valid;
+  logic [3:0]  held_mark;
 
   always_ff @(posedge clk) begin
     word_a <= code_table[address_a];
     word_b <= code_table[address_b];
+  end
+
+  // Register the table words once more before any logic, because the block RAM
+  // output alone takes about 4 ns
+  always_ff @(posedge clk) begin
+    held_a <= word_a;
+    held_b <= word_b;
+    for (int lane = 0; lane < 4; lane++) begin
+      held_valid[lane] <= read_valid[lane] && !rst && !flush[lane];
+      held_mark[lane] <= read_mark[lane];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -135,13 +150,13 @@ module link_decoder
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [17:0] word;
-      word = lane < 2 ? word_a : word_b;
-      symbol_valid[lane] <= read_valid[lane] && !rst && !flush[lane];
-      if (read_valid[lane]) begin
+      word = lane < 2 ? held_a : held_b;
+      symbol_valid[lane] <= held_valid[lane] && !rst && !flush[lane];
+      if (held_valid[lane]) begin
         symbol_data[lane] <= word[7:0];
         symbol_k[lane] <= word[8];
         symbol_kind[lane] <= word[17:14];
-        symbol_error[lane] <= word[9] || (word[11] && word[10] != disparity[lane]) || read_mark[lane];
+        symbol_error[lane] <= word[9] || (word[11] && word[10] != disparity[lane]) || held_mark[lane];
         if (word[13]) disparity[lane] <= word[12];
       end
     end

@@ -74,11 +74,11 @@ module link_rx
     .symbol_kind(lane_kind), .symbol_error(lane_error)
   );
 
-  // Deskew queues, eight symbols per lane
+  // Deskew queues of eight symbols per lane, the oldest held in a register at the head
   logic [3:0]       queue_flush;
   logic [3:0]       queue_pop;
-  logic [3:0]       queue_empty;
   logic [3:0]       queue_full;
+  logic [3:0]       head_valid;
   logic [3:0][13:0] queue_head;
   logic [3:0][3:0]  queue_write;
   logic [3:0][3:0]  queue_read;
@@ -86,20 +86,32 @@ module link_rx
   // Queue each symbol with its kind from the code table, which keeps the compares off the pop paths
   for (genvar lane = 0; lane < 4; lane++) begin : queues
     logic [13:0] slots [8];
+    logic        stored;
+    logic        fetch;
+    logic [3:0]  used;
 
-    assign queue_empty[lane] = queue_write[lane] == queue_read[lane];
-    assign queue_full[lane] = queue_write[lane] == {!queue_read[lane][3], queue_read[lane][2:0]};
-    assign queue_head[lane] = slots[queue_read[lane][2:0]];
+    // Refill the head only once it is empty, which leaves the pop decision off the
+    // RAM read. A word is popped at most every other cycle, so the gap costs nothing.
+    assign stored = queue_write[lane] != queue_read[lane];
+    assign fetch = stored && !head_valid[lane];
+    assign used = queue_write[lane] - queue_read[lane];
 
+    // The full flag is a cycle late. A lane writes at most every other cycle,
+    // so the write that it misses never comes.
     always_ff @(posedge clk) begin
       if (lane_valid[lane] && !queue_full[lane])
         slots[queue_write[lane][2:0]] <= {lane_kind[lane], lane_error[lane], lane_k[lane], lane_data[lane]};
+      if (fetch) queue_head[lane] <= slots[queue_read[lane][2:0]];
       if (rst || queue_flush[lane]) begin
         queue_write[lane] <= '0;
         queue_read[lane] <= '0;
+        head_valid[lane] <= 1'b0;
+        queue_full[lane] <= 1'b0;
       end else begin
         if (lane_valid[lane] && !queue_full[lane]) queue_write[lane] <= queue_write[lane] + 1'b1;
-        if (queue_pop[lane] && !queue_empty[lane]) queue_read[lane] <= queue_read[lane] + 1'b1;
+        if (fetch) queue_read[lane] <= queue_read[lane] + 1'b1;
+        head_valid[lane] <= head_valid[lane] ? !queue_pop[lane] : stored;
+        queue_full[lane] <= used[3] || (used[2:0] == 3'd7 && head_valid[lane]);
       end
     end
   end
@@ -152,14 +164,20 @@ module link_rx
     CENTRE_FIND, CENTRE_NEXT, CENTRE_LOAD, CENTRE_MOVE, LOCK_WAIT, DESKEW, VERIFY, ALIGNED
   } align_state_t;
 
+  localparam int TIMER_WIDTH = $clog2(LOCK_TIMEOUT+1);
+
   align_state_t state;
-  logic [$clog2(LOCK_TIMEOUT+1)-1:0] timer;
+  logic [TIMER_WIDTH-1:0]           timer;
+  logic                             settle_over;
+  logic                             window_over;
+  logic                             lock_over;
   logic [$clog2(POSITIONS)-1:0]     position;
   logic [7:0]                       moves_left;
   logic [1:0]                       move_phase;
   logic [3:0]                       window_fail;
   logic [3:0][6:0]                  centre_tap;
-  logic [POSITIONS-1:0]             pass_map [4];
+  logic [3:0]                       at_centre;
+  logic [4*POSITIONS-1:0]           pass_map;
   logic [1:0]                       search_lane;
   logic                             lane_empty;
   logic [$clog2(POSITIONS+1)-1:0]   run_start;
@@ -168,77 +186,197 @@ module link_rx
   logic [$clog2(POSITIONS+1)-1:0]   best_length;
   logic [$clog2(ERROR_LIMIT+1)-1:0]  error_budget;
   logic [$clog2(CLEAN_WORDS+1)-1:0]  clean_words;
+  logic                             clean_over;
   logic                             pop_last;
   logic                             word_pop;
   logic                             lost;
-  logic [$clog2(COMMA_WINDOW)-1:0]  comma_window;
+  logic                             realign_step;
+  logic [$clog2(COMMA_WINDOW)-1:0]  comma_timer;
+  logic                             comma_window;
+  logic                             lanes_locked;
+  logic                             queue_overrun;
+  logic                             word_fatal;
   logic                             comma_event;
-
-  assign aligned = state == ALIGNED;
+  logic                             comma_step;
 
   // Pop whole words no faster than every other cycle
-  assign word_pop = (state == VERIFY || state == ALIGNED) && queue_empty == 4'b0000 && !pop_last;
+  assign word_pop = (state == VERIFY || aligned) && head_valid == 4'b1111 && !pop_last;
 
   always_comb begin
     queue_pop = '0;
     if (word_pop)
       queue_pop = 4'b1111;
-    else if (state == DESKEW && &head_align && queue_empty == 4'b0000)
+    else if (state == DESKEW && &head_align && head_valid == 4'b1111)
       queue_pop = 4'b1111;
     else if (state == DESKEW)
       for (int lane = 0; lane < 4; lane++)
-        queue_pop[lane] = !queue_empty[lane] && !head_align[lane];
+        queue_pop[lane] = head_valid[lane] && !head_align[lane];
+  end
+
+  // Register each popped word with its class, so that the alignment checks,
+  // the error counts and the framer all start from registers
+  logic        word_valid;
+  logic        word_aligned;
+  logic        word_split;
+  logic [2:0]  word_error_lanes;
+  logic        frame_valid;
+  logic [31:0] frame_word;
+  logic        frame_any_k;
+  logic        frame_control;
+  logic        frame_error;
+  logic        frame_start;
+  logic        frame_end;
+  logic        frame_break;
+  logic [1:0]  frame_tag_skip;
+  logic [23:0] expected_tag;
+
+  always_ff @(posedge clk) begin
+    word_valid <= word_pop && !rst;
+    word_aligned <= &head_align;
+    word_split <= |head_align && !(&head_align);
+    word_error_lanes <= 3'($countones(head_error));
+    frame_valid <= word_pop && aligned && !rst;
+    frame_word <= head_word;
+    frame_any_k <= any_k;
+    frame_control <= word_control;
+    frame_error <= word_error;
+    frame_start <= word_start;
+    frame_end <= word_end;
+    frame_break <= any_k && (word_start || word_comma || word_align);
+    frame_tag_skip <= {head_word[23:12] != expected_tag[23:12], head_word[11:0] != expected_tag[11:0]};
   end
 
   // Count every misplaced comma while aligned. One bit error forms at most one,
   // so a second one inside the window is taken as a real loss.
-  assign comma_event = state == ALIGNED && |lane_misplaced;
+  assign comma_event = aligned && |lane_misplaced;
 
   always_ff @(posedge clk) begin
-    if (rst || state != ALIGNED)
-      comma_window <= '0;
+    if (rst || !aligned)
+      comma_timer <= '0;
     else if (comma_event)
-      comma_window <= ($clog2(COMMA_WINDOW))'(COMMA_WINDOW - 1);
-    else if (comma_window != '0)
-      comma_window <= comma_window - 1'b1;
+      comma_timer <= ($clog2(COMMA_WINDOW))'(COMMA_WINDOW - 1);
+    else if (comma_timer != '0)
+      comma_timer <= comma_timer - 1'b1;
 
+    // Keep the window flag equal to a nonzero timer, worked out from the step before
+    comma_window <= !rst && aligned && (comma_event || comma_timer > ($clog2(COMMA_WINDOW))'(1));
+
+    comma_step <= comma_event && !rst;
     if (rst)
       misplaced_comma_count <= '0;
-    else if (comma_event)
+    else if (comma_step)
       misplaced_comma_count <= misplaced_comma_count + 1'b1;
   end
 
-  // Declare loss on a second misplaced comma within the window, a full queue or too many errors
+  // Judge the lanes, the queues and the error budget a cycle ahead. The budget
+  // moves only with a popped word, and no word is popped in the cycle after one.
+  always_ff @(posedge clk) begin
+    lanes_locked <= lane_locked == 4'b1111;
+    queue_overrun <= |queue_full;
+    word_fatal <= word_error && error_budget == ($clog2(ERROR_LIMIT+1))'(ERROR_LIMIT - 1);
+  end
+
+  // Declare loss on a second misplaced comma within the window, a full queue or too many errors.
+  // Error words are judged in the cycle after their pop, which never pops.
   always_comb begin
     lost = 1'b0;
-    if (state == ALIGNED) begin
+    if (aligned) begin
       if ((comma_event && comma_window != '0) ||
-          lane_locked != 4'b1111 || |queue_full)
+          !lanes_locked || queue_overrun)
         lost = 1'b1;
-      if (word_pop && word_error && error_budget == ($clog2(ERROR_LIMIT+1))'(ERROR_LIMIT - 1))
+      if (word_valid && word_fatal)
         lost = 1'b1;
     end
   end
 
   // Follow misplaced commas in the lanes except while aligned
-  always_ff @(posedge clk) lane_follow <= state != ALIGNED;
+  always_ff @(posedge clk) lane_follow <= !aligned;
+
+  // Compare the delay taps with their centres a cycle late, which the moves every fourth cycle allow
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 4; lane++) at_centre[lane] <= delay_taps[lane] == centre_tap[lane];
+
+  // Flag the last cycle of each timed state a cycle ahead. The timer starts from
+  // zero in every one of them and steps every cycle until it ends.
+  always_ff @(posedge clk) begin
+    settle_over <= state == SCAN_SETTLE && timer == TIMER_WIDTH'(SETTLE_CYCLES - 2);
+    window_over <= state == SCAN_MEASURE && timer == TIMER_WIDTH'(WINDOW_CYCLES - 2);
+    lock_over <= (state == LOCK_WAIT || state == DESKEW || state == VERIFY) &&
+                 timer == TIMER_WIDTH'(LOCK_TIMEOUT - 2);
+  end
+
+  // Count error words while aligned, and forgive them after a run of clean words
+  always_ff @(posedge clk) begin
+    clean_over <= clean_words == ($clog2(CLEAN_WORDS+1))'(CLEAN_WORDS - 1);
+    if (rst || !aligned) begin
+      error_budget <= '0;
+      clean_words <= '0;
+    end else if (word_valid) begin
+      if (frame_error) begin
+        error_budget <= error_budget + 1'b1;
+        clean_words <= '0;
+      end else if (clean_over) begin
+        error_budget <= '0;
+        clean_words <= '0;
+      end else begin
+        clean_words <= clean_words + 1'b1;
+      end
+    end
+  end
+
+  // Follow the runs of the lane under search, a position a cycle
+  always_ff @(posedge clk) begin
+    if (state != CENTRE_FIND) begin
+      run_length <= '0;
+      best_length <= '0;
+      best_start <= '0;
+    end else if (pass_map[0]) begin
+      if (run_length == '0) run_start <= ($clog2(POSITIONS+1))'(position);
+      run_length <= run_length + 1'b1;
+      if (run_length >= best_length) begin
+        best_length <= run_length + 1'b1;
+        best_start <= (run_length == '0) ? ($clog2(POSITIONS+1))'(position) : run_start;
+      end
+    end else begin
+      run_length <= '0;
+    end
+  end
+
+  // Pace the delay moves, one every fourth cycle. The centring starts a phase
+  // late, so that its first move sees the loaded taps at their centres.
+  always_ff @(posedge clk) begin
+    if (state == SCAN_MOVE || state == CENTRE_MOVE)
+      move_phase <= move_phase + 1'b1;
+    else if (state == CENTRE_LOAD)
+      move_phase <= 2'd1;
+    else
+      move_phase <= '0;
+
+    if (state != SCAN_MOVE)
+      moves_left <= 8'(TAP_STEP);
+    else if (move_phase == 2'd3)
+      moves_left <= moves_left - 1'b1;
+  end
 
   // Scan the delay range, then centre every lane in its widest passing run
   always_ff @(posedge clk) begin
+    logic [TIMER_WIDTH-1:0] timer_next;
+
+    timer_next = timer + 1'b1;
+
     delay_loadn <= 4'b1111;
     delay_move <= 4'b0000;
     delay_direction <= {4{DELAY_UP}};
     lane_relock <= 4'b0000;
     queue_flush <= 4'b0000;
     pop_last <= word_pop;
+    realign_step <= 1'b0;
 
     if (rst) begin
       state <= SCAN_LOAD;
+      aligned <= 1'b0;
       delay_taps <= '0;
       timer <= '0;
-      realign_count <= '0;
-      error_budget <= '0;
-      clean_words <= '0;
     end else begin
       case (state)
         SCAN_LOAD: begin
@@ -256,73 +394,55 @@ module link_rx
         SCAN_MOVE: begin
           for (int lane = 0; lane < 4; lane++)
             if (lane_misplaced[lane] || (lane_valid[lane] && lane_error[lane])) window_fail[lane] <= 1'b1;
-          move_phase <= move_phase + 1'b1;
           if (move_phase == 2'd0) begin
             delay_move <= 4'b1111;
             for (int lane = 0; lane < 4; lane++)
               if (delay_taps[lane] != 7'd127) delay_taps[lane] <= delay_taps[lane] + 1'b1;
           end
-          if (move_phase == 2'd3) begin
-            moves_left <= moves_left - 1'b1;
-            if (moves_left == 8'd1) state <= SCAN_SETTLE;
-          end
+          if (move_phase == 2'd3 && moves_left == 8'd1) state <= SCAN_SETTLE;
         end
 
         // Ignore the settle at tap 0, where the load itself may have slipped the lanes
         SCAN_SETTLE: begin
-          timer <= timer + 1'b1;
+          timer <= timer_next;
           for (int lane = 0; lane < 4; lane++)
             if (position != '0 && (lane_misplaced[lane] || (lane_valid[lane] && lane_error[lane])))
               window_fail[lane] <= 1'b1;
-          if (timer == ($clog2(LOCK_TIMEOUT+1))'(SETTLE_CYCLES - 1)) begin
+          if (settle_over) begin
             timer <= '0;
             state <= SCAN_MEASURE;
           end
         end
 
         SCAN_MEASURE: begin
-          timer <= timer + 1'b1;
+          timer <= timer_next;
           for (int lane = 0; lane < 4; lane++)
             if (!lane_locked[lane] || lane_misplaced[lane] || delay_cflag[lane] ||
                 (lane_valid[lane] && lane_error[lane]))
               window_fail[lane] <= 1'b1;
-          if (timer == ($clog2(LOCK_TIMEOUT+1))'(WINDOW_CYCLES - 1)) begin
+          if (window_over) begin
             timer <= '0;
             for (int lane = 0; lane < 4; lane++)
-              pass_map[lane] <= {!window_fail[lane], pass_map[lane][POSITIONS-1:1]};
+              pass_map[lane * POSITIONS +: POSITIONS] <=
+                {!window_fail[lane], pass_map[lane * POSITIONS + 1 +: POSITIONS - 1]};
             window_fail <= '0;
             if (position == ($clog2(POSITIONS))'(POSITIONS - 1)) begin
               position <= '0;
               search_lane <= '0;
               lane_empty <= 1'b0;
-              run_length <= '0;
-              best_length <= '0;
-              best_start <= '0;
               state <= CENTRE_FIND;
             end else begin
               position <= position + 1'b1;
-              moves_left <= 8'(TAP_STEP);
-              move_phase <= '0;
               state <= SCAN_MOVE;
             end
           end
         end
 
         // Find the longest passing run of one lane at a time, a position a cycle,
-        // because one shared search is much smaller than four
+        // because one shared search is much smaller than four. The four pass maps
+        // turn as one ring, so every lane's map passes bit 0 in its turn.
         CENTRE_FIND: begin
-          for (int lane = 0; lane < 4; lane++)
-            if (search_lane == 2'(lane)) pass_map[lane] <= {pass_map[lane][0], pass_map[lane][POSITIONS-1:1]};
-          if (pass_map[search_lane][0]) begin
-            if (run_length == '0) run_start <= ($clog2(POSITIONS+1))'(position);
-            run_length <= run_length + 1'b1;
-            if (run_length + 1'b1 > best_length) begin
-              best_length <= run_length + 1'b1;
-              best_start <= (run_length == '0) ? ($clog2(POSITIONS+1))'(position) : run_start;
-            end
-          end else begin
-            run_length <= '0;
-          end
+          pass_map <= {pass_map[0], pass_map[4*POSITIONS-1:1]};
           position <= position + 1'b1;
           if (position == ($clog2(POSITIONS))'(POSITIONS - 1)) state <= CENTRE_NEXT;
         end
@@ -330,9 +450,6 @@ module link_rx
         CENTRE_NEXT: begin
           centre_tap[search_lane] <= 7'((32'(best_start) + (32'(best_length) - 1) / 2) * TAP_STEP);
           if (best_length == '0) lane_empty <= 1'b1;
-          run_length <= '0;
-          best_length <= '0;
-          best_start <= '0;
           search_lane <= search_lane + 1'b1;
           if (search_lane == 2'd3) state <= CENTRE_LOAD;
           else state <= CENTRE_FIND;
@@ -341,21 +458,19 @@ module link_rx
         CENTRE_LOAD: begin
           delay_loadn <= 4'b0000;
           delay_taps <= '0;
-          move_phase <= '0;
           if (lane_empty) state <= SCAN_LOAD;
           else state <= CENTRE_MOVE;
         end
 
         // Step each lane up to its centre, counting the taps as they are ordered
         CENTRE_MOVE: begin
-          move_phase <= move_phase + 1'b1;
           if (move_phase == 2'd0)
             for (int lane = 0; lane < 4; lane++)
-              if (delay_taps[lane] != centre_tap[lane]) begin
+              if (!at_centre[lane]) begin
                 delay_move[lane] <= 1'b1;
                 delay_taps[lane] <= delay_taps[lane] + 1'b1;
               end
-          if (delay_taps == centre_tap) begin
+          if (move_phase == 2'd3 && &at_centre) begin
             lane_relock <= 4'b1111;
             queue_flush <= 4'b1111;
             timer <= '0;
@@ -364,8 +479,8 @@ module link_rx
         end
 
         LOCK_WAIT, DESKEW, VERIFY: begin
-          timer <= timer + 1'b1;
-          if (timer == ($clog2(LOCK_TIMEOUT+1))'(LOCK_TIMEOUT - 1)) begin
+          timer <= timer_next;
+          if (lock_over) begin
             state <= SCAN_LOAD;
           end else if (state == LOCK_WAIT) begin
             queue_flush <= 4'b1111;
@@ -374,70 +489,40 @@ module link_rx
             if (|queue_full || lane_locked != 4'b1111) begin
               queue_flush <= 4'b1111;
               state <= LOCK_WAIT;
-            end else if (&head_align && queue_empty == 4'b0000) begin
+            end else if (&head_align && head_valid == 4'b1111) begin
               state <= VERIFY;
             end
-          end else if (word_pop && (|head_align)) begin
-            if (&head_align) begin
-              error_budget <= '0;
-              clean_words <= '0;
-              state <= ALIGNED;
-            end else begin
-              queue_flush <= 4'b1111;
-              state <= LOCK_WAIT;
-            end
+          end else if (word_valid && word_split) begin
+            queue_flush <= 4'b1111;
+            state <= LOCK_WAIT;
+          end else if (word_valid && word_aligned) begin
+            aligned <= 1'b1;
+            state <= ALIGNED;
           end
         end
 
         default: begin
           if (lost) begin
-            realign_count <= realign_count + 1'b1;
+            realign_step <= 1'b1;
+            aligned <= 1'b0;
             state <= SCAN_LOAD;
-          end else if (word_pop) begin
-            if (word_error) begin
-              error_budget <= error_budget + 1'b1;
-              clean_words <= '0;
-            end else if (clean_words == ($clog2(CLEAN_WORDS+1))'(CLEAN_WORDS - 1)) begin
-              error_budget <= '0;
-              clean_words <= '0;
-            end else begin
-              clean_words <= clean_words + 1'b1;
-            end
           end
         end
       endcase
     end
+
+    if (rst)
+      realign_count <= '0;
+    else if (realign_step)
+      realign_count <= realign_count + 1'b1;
   end
 
   // Count symbol errors while the lanes are locked
   always_ff @(posedge clk) begin
     if (rst)
       code_error_count <= '0;
-    else if (state == ALIGNED && word_pop && word_error)
-      code_error_count <= code_error_count + 16'($countones(head_error));
-  end
-
-  // Register each popped word before the framer, to keep the queue read off the framing paths
-  logic        frame_valid;
-  logic [31:0] frame_word;
-  logic        frame_any_k;
-  logic        frame_control;
-  logic        frame_error;
-  logic        frame_start;
-  logic        frame_end;
-  logic        frame_comma;
-  logic        frame_align;
-
-  always_ff @(posedge clk) begin
-    frame_valid <= word_pop && state == ALIGNED && !rst;
-    frame_word <= head_word;
-    frame_any_k <= any_k;
-    frame_control <= word_control;
-    frame_error <= word_error;
-    frame_start <= word_start;
-    frame_end <= word_end;
-    frame_comma <= word_comma;
-    frame_align <= word_align;
+    else if (frame_valid && frame_error)
+      code_error_count <= code_error_count + 16'(word_error_lanes);
   end
 
   // Framing and structure check
@@ -445,12 +530,13 @@ module link_rx
     FRAME_IDLE, FRAME_HEADER0, FRAME_HEADER1, FRAME_BODY, FRAME_SKIP
   } frame_state_t;
 
+  (* fsm_encoding = "one-hot" *)
   frame_state_t       frame;
   subevent_status_t   flags;
   logic [15:0]        size;
-  logic [23:0]        previous_tag;
   logic               previous_known;
   logic [15:0]        hits_received;
+  logic               hits_full;
   logic               held_valid;
   logic [31:0]        held_word;
   logic               subevent_open;
@@ -462,6 +548,10 @@ module link_rx
   logic               raw_held_first;
   logic [31:0]        raw_held_word;
   logic               raw_close_owed;
+  logic               raw_step;
+  logic               raw_step_first;
+  logic [31:0]        raw_step_word;
+  logic               raw_step_close;
   logic               framer_on;
   logic               close_owed;
   logic               close_open;
@@ -471,17 +561,23 @@ module link_rx
   logic               end_trailer_check;
   logic               end_count_check;
   subevent_status_t   final_flags;
+  subevent_status_t   end_status;
+  logic [15:0]        end_hits;
+  logic               end_ready;
+  logic               close_ready;
+  logic               close_unopened;
+  logic               structure_step;
   logic [1:0]         hit_kind;
   logic               hit_end;
-  subevent_status_t   hit_end_flags;
 
-  // END count and raw word hold still in the cycle of their FIFO write
-  assign hit_data = {hit_kind, hit_end ? {hit_end_flags, 8'h00, end_count} : raw_held_word};
+  // END status, END count and raw step word hold still in the cycle of their FIFO write
+  assign hit_data = {hit_kind, hit_end ? {end_status, 8'h00, end_hits} : raw_step_word};
 
   // Follow the alignment a cycle late, to keep the alignment logic off the framing paths
-  always_ff @(posedge clk) framer_on <= state == ALIGNED && !rst;
+  always_ff @(posedge clk) framer_on <= aligned && !rst;
 
-  // Check the sizes in the cycle after the close, when the END is written
+  // Check the sizes in the cycle after the close, and write the END in the cycle after that.
+  // The next FIFO write is a HEADER at least two words later, so the END never meets one.
   always_comb begin
     final_flags = end_flags;
     if ((end_count_check && end_count != end_size) || (end_trailer_check && end_trailer != end_size))
@@ -504,11 +600,11 @@ module link_rx
     logic             next_held_valid;
     logic             next_open;
     logic             close;
+    logic             counted;
     logic             write_hit;
     logic             write_header;
     logic             raw_push;
     logic             raw_first;
-    logic [31:0]      raw_word;
     logic             start;
 
     start = 1'b0;
@@ -518,21 +614,21 @@ module link_rx
     next_held_valid = held_valid;
     next_open = subevent_open;
     close = 1'b0;
+    counted = 1'b0;
     write_hit = 1'b0;
     write_header = 1'b0;
     raw_push = 1'b0;
     raw_first = 1'b0;
-    raw_word = frame_word;
 
     // Take the held word as a hit, up to the size limit and while room for END is kept
     if (frame_valid || !framer_on) begin
       if (held_valid && (!framer_on || !frame_end)) begin
         if (next_hits != 16'hffff) next_hits = next_hits + 1'b1;
-        if (hits_received >= 16'(MAX_SUBEVENT_HITS)) begin
+        counted = 1'b1;
+        if (hits_full) begin
           next_flags.oversized = 1'b1;
         end else begin
           raw_push = 1'b1;
-          raw_word = held_word;
           if (subevent_open && room_for_two) write_hit = 1'b1;
           else if (subevent_open) next_flags.overflow = 1'b1;
         end
@@ -573,10 +669,10 @@ module link_rx
             close = 1'b1;
           end else begin
             raw_push = 1'b1;
-            if (previous_known && frame_word[23:0] != previous_tag + 1'b1)
+            if (previous_known && frame_tag_skip != 2'b00)
               next_flags.tag_order = 1'b1;
             if (frame_error || frame_any_k) next_flags.code_error = 1'b1;
-            previous_tag <= frame_word[23:0];
+            expected_tag <= frame_word[23:0] + 1'b1;
             previous_known <= !next_flags.code_error;
             if (!dropping && room_for_two) begin
               write_header = 1'b1;
@@ -599,12 +695,11 @@ module link_rx
             if (frame_error) next_flags.code_error = 1'b1;
             if (held_valid) begin
               raw_push = 1'b1;
-              raw_word = held_word;
             end
             next_held_valid = 1'b0;
             close = 1'b1;
             next_frame = FRAME_IDLE;
-          end else if (frame_any_k && (frame_start || frame_comma || frame_align)) begin
+          end else if (frame_break) begin
             next_flags.missing_trailer = 1'b1;
             close = 1'b1;
             next_frame = FRAME_IDLE;
@@ -616,8 +711,9 @@ module link_rx
         end
       endcase
 
-      // Open a new sub-event on K27.7, also when it ends the one before
-      if (frame_start && (frame == FRAME_IDLE || frame == FRAME_SKIP || close)) begin
+      // Open a new sub-event on K27.7, also when it ends the one before. K27.7 in
+      // three lanes is a control word, so it always closes a sub-event in progress.
+      if (frame_start) begin
         next_frame = FRAME_HEADER0;
         start = 1'b1;
       end
@@ -632,39 +728,55 @@ module link_rx
       subevent_open <= 1'b0;
       previous_known <= 1'b0;
       dropping <= 1'b0;
+      hits_full <= 1'b0;
       end_owed <= 1'b0;
       close_owed <= 1'b0;
+      end_ready <= 1'b0;
+      close_ready <= 1'b0;
+      structure_step <= 1'b0;
       structure_error_count <= '0;
     end else begin
       frame <= next_frame;
       held_valid <= next_held_valid;
+
+      // Capture the close figures in every cycle, because they are read only in the
+      // cycle after a close. This keeps the close decision off their enables.
       close_owed <= close;
-      if (close) begin
-        end_flags <= next_flags;
-        end_count <= next_hits;
-        end_size <= size;
-        end_trailer <= held_word[15:0];
-        end_trailer_check <= frame_valid && frame_end && held_valid;
-        end_count_check <= frame == FRAME_BODY;
-        end_owed <= next_open;
-        close_open <= next_open;
-        close_dropping <= dropping;
-        next_open = 1'b0;
-      end else begin
-        end_owed <= 1'b0;
+      end_flags <= next_flags;
+      end_count <= next_hits;
+      end_size <= size;
+      end_trailer <= held_word[15:0];
+      end_trailer_check <= frame_valid && frame_end && held_valid;
+      end_count_check <= frame == FRAME_BODY;
+      end_owed <= close && next_open;
+      close_open <= next_open;
+      close_dropping <= dropping;
+      if (close) next_open = 1'b0;
+
+      // Judge the closed sub-event from its registered status, then count it
+      if (close_owed) begin
+        end_status <= final_flags;
+        end_hits <= end_count;
       end
-      if (close_owed && (final_flags != '0 || (!close_open && !close_dropping)))
+      end_ready <= end_owed;
+      close_ready <= close_owed;
+      close_unopened <= !close_open && !close_dropping;
+      structure_step <= close_ready && (end_status != '0 || close_unopened);
+      if (structure_step)
         structure_error_count <= structure_error_count + 1'b1;
+
       subevent_open <= next_open;
       if (start) begin
         flags <= '0;
         flags.code_error <= frame_error;
         hits_received <= '0;
+        hits_full <= 1'b0;
         held_valid <= 1'b0;
         dropping <= 1'b0;
       end else begin
         flags <= next_flags;
         hits_received <= next_hits;
+        if (counted) hits_full <= hits_received >= 16'(MAX_SUBEVENT_HITS - 1);
       end
       // Check the next tag only against a sub-event received without a code error,
       // because a corrupt tag can pass as valid symbols when the error shows later
@@ -674,12 +786,13 @@ module link_rx
       if (hit_abort) begin
         subevent_open <= 1'b0;
         end_owed <= 1'b0;
+        end_ready <= 1'b0;
         dropping <= 1'b1;
       end
     end
 
-    // Write the hit FIFO, the owed END in the cycle after its close. A HEADER or HIT
-    // is the word that the raw stream takes in the same cycle, so it is read from there.
+    // Write the hit FIFO, the owed END two cycles after its close. A HEADER or HIT
+    // is the word that the raw stream steps in the same cycle, so it is read from there.
     hit_valid <= 1'b0;
     hit_end <= 1'b0;
     if (!rst && !hit_abort) begin
@@ -689,13 +802,20 @@ module link_rx
       end else if (write_hit) begin
         hit_valid <= 1'b1;
         hit_kind <= HF_HIT;
-      end else if (end_owed) begin
+      end else if (end_ready) begin
         hit_valid <= 1'b1;
         hit_kind <= HF_END;
         hit_end <= 1'b1;
-        hit_end_flags <= final_flags;
       end
     end
+
+    // Register the raw stream step, which keeps the framer decisions off its wide
+    // enables. A pushed word is the held one whenever a word is held, because
+    // the header states never hold one.
+    raw_step <= raw_push && !rst;
+    raw_step_first <= raw_first;
+    raw_step_word <= held_valid ? held_word : frame_word;
+    raw_step_close <= close && !rst;
 
     // Pass sub-event words to the raw stream, one behind, to mark the last one
     raw_valid <= 1'b0;
@@ -703,11 +823,11 @@ module link_rx
       raw_held <= 1'b0;
       raw_close_owed <= 1'b0;
     end else begin
-      raw_close_owed <= close;
-      if (raw_push) begin
+      raw_close_owed <= raw_step_close;
+      if (raw_step) begin
         raw_held <= 1'b1;
-        raw_held_first <= raw_first;
-        raw_held_word <= raw_word;
+        raw_held_first <= raw_step_first;
+        raw_held_word <= raw_step_word;
         raw_valid <= raw_held;
         raw_sop <= raw_held_first;
         raw_eop <= 1'b0;

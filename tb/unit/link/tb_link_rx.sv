@@ -661,6 +661,36 @@ module tb_link_rx;
       fail($sformatf("%0d structure errors for two cut headers, expected 2", structure_error_count - structure_before));
     if (raw_subevents != raw_before + 2)
       fail($sformatf("%0d raw sub-events ended for a cut header and a whole one, expected 2", raw_subevents - raw_before));
+
+    // End a sub-event on K27.7 and cut the next header with a comma word at once. The END
+    // of the first keeps its own count, although the second closes two cycles after it.
+    structure_before = structure_error_count;
+    raw_before = raw_subevents;
+    begin
+      logic [31:0] hit;
+      send_queue.push_back({1'b1, 3'b0, {4{K27_7}}});
+      send_queue.push_back({4'b0, 16'd2, 8'h01, 8'h02});
+      send_queue.push_back({4'b0, 8'h5a, next_tag});
+      expect_queue.push_back({HF_HEADER, 8'h5a, next_tag});
+      hit = 32'h3010_0007;
+      send_queue.push_back({4'b0, hit});
+      send_queue.push_back({4'b0, hit});
+      expect_queue.push_back({HF_HIT, hit});
+      expect_queue.push_back({HF_HIT, hit});
+      flags = '0; flags.missing_trailer = 1'b1;
+      expect_queue.push_back({HF_END, flags, 8'h00, 16'd2});
+      next_tag++;
+      send_queue.push_back({1'b1, 3'b0, {4{K27_7}}});
+      send_queue.push_back({1'b1, 3'b0, {4{K28_5}}});
+      queue_subevent(3, 3, 1'b1, 1'b0, no_flags(), next_tag++);
+    end
+    wait_drained(20000);
+    wait_link(20);
+    if (structure_error_count != 16'(structure_before + 2))
+      fail($sformatf("%0d structure errors for a missing trailer and a cut header, expected 2",
+                     structure_error_count - structure_before));
+    if (raw_subevents != raw_before + 2)
+      fail($sformatf("%0d raw sub-events ended around a cut header, expected 2", raw_subevents - raw_before));
     $display("faulty sub-events checked, structure errors %0d, code errors %0d", structure_error_count, code_error_count);
 
     // Oversized sub-event

@@ -166,3 +166,101 @@ its budget (964 LUT4 alone are under 1,000). It needs one EBR more than its
 budget, 12 instead of 8 for the card. Seed 2 has 5.9% margin on the link
 clock. Hold is not reported. Only seeds 1 and 2 were run, and the whole card
 was not placed and routed with these sources.
+
+## Fewer logic levels on the link clock
+
+In the whole card at 85% fill (see "Full place and route of the card",
+section "Runs 8 and 9"), three of the four link clocks reached only 79.7 to
+95.7 MHz. Routes inside one receiver grew to 1.5 to 3.5 ns a hop, so paths of
+five to eight LUT levels that had met 140 MHz here no longer fitted in 10 ns.
+The worst one ran from the deskew queue's read pointer through the LUT RAM
+read, the error vote of the word and the alignment state into the enables of
+`realign_count` and `clean_words` (12.55 ns, eight levels). Others ran from the
+END registers through the size compare into the enable of
+`structure_error_count`, and from the IDDRX2F output straight into the comma
+search. The fix is therefore fewer levels per path, not placement.
+
+Every decision is now registered before it steers a state machine, a counter
+or a wide enable. The function is unchanged, and the receiver gains a few
+cycles of latency:
+
+| Part | Change | Cycles added |
+|---|---|---|
+| Lane | The IDDRX2F bits are registered in the fabric, and the comma search is registered ahead of the boundary logic. Two commas never lie one to three bits apart, so the single match needs no priority. | 2 |
+| Decoder | The table word is registered once more after the EBR, whose output alone takes about 4 ns. | 1 |
+| Deskew queue | Each queue keeps its oldest symbol in a head register, refilled from the LUT RAM once it empties, and its full flag is registered. The head counts as one of the eight places. | 1 to 2 |
+| Word | The popped word is registered with its class (error, split alignment word, break, tag compare against the expected tag). The alignment checks, the error budget and the framer start from that register. | 1 |
+| Alignment | The timer ends, the loss conditions, the comma window, the clean-word end and the centre compare are flags registered a cycle ahead, and `aligned` is its own register. | 0 to 1 |
+| Framer | The close figures are captured in every cycle, the size check is registered before the END is written, and the raw stream takes its word from a register. | END 1, raw stream 1 |
+| Counters | `realign_count`, `misplaced_comma_count` and `structure_error_count` count a registered strobe. | 1 |
+
+The END now follows its close by two cycles. The next FIFO write is a HEADER
+at least two words later, so the two never meet. `link-rx-test` has a new
+case for the closest one, a sub-event ended by K27.7 whose next header is cut
+by a comma word two cycles later.
+
+`make link-ooc` was run on the working tree with these files, seed 1, and
+with `LINK_OOC_SEED=2` and `LINK_OOC_SEED=3`, each with its own `LINK_OOC_DIR`:
+
+```
+link_rx_fifo, seed 1:
+Info: Max frequency for clock 'pattern_clk': 209.42 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock    'link_clk': 194.48 MHz (PASS at 133.00 MHz)
+link_rx_fifo, seed 2:
+Info: Max frequency for clock 'pattern_clk': 216.68 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock    'link_clk': 185.12 MHz (PASS at 133.00 MHz)
+link_rx_fifo, seed 3:
+Info: Max frequency for clock 'pattern_clk': 210.17 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock    'link_clk': 188.43 MHz (PASS at 133.00 MHz)
+```
+
+| Sources | LUT positions | FF | link_clk seed 1 | link_clk seed 2 | link_clk seed 3 |
+|---|---|---|---|---|---|
+| before, run 11 above | 1,338 | 999 | 149.5 | 140.8 | - |
+| before, run again with the same tools | 1,338 | 999 | 145.7 | 144.4 | - |
+| after | 1,307 | 1,218 | 194.5 | 185.1 | 188.4 |
+
+The clocks are in MHz. The fast-control receiver was not changed and gave
+157.33 and 142.29 MHz again. In every seed the worst link-clock path now lies
+in the write port of the hit FIFO (`cdc_fifo`, not changed here): the write
+pointer, the full compare on a chain of three carry cells and three LUT4s to
+the EBR write enable, 5.14, 5.40 and 5.31 ns with 3.15 to 3.43 ns of routing.
+The worst pattern-clock path is the FIFO's read side (4.78 ns in seed 1, a
+carry chain and two LUT4s). Placed and routed alone (`link_rx` as top, seeds
+1 and 2), the receiver reaches 197.1 and 197.0 MHz, and its worst path is the
+decoding table's EBR output into its holding register, with no LUT between
+them (5.07 ns, 4.1 ns of it the EBR).
+
+The added latency moves the loss figures that `link-rx-test` measures:
+
+| Loss | Before | After |
+|---|---|---|
+| Start-up alignment | 34,868 cycles | 34,873 cycles |
+| Lane slipped by one bit, between sub-events | 8 | 9 |
+| Lane slipped by one bit, in a sub-event | 45 | 50 |
+| Lane slipped by two bits, idle | 8 | 12 |
+| Lane slipped by a whole symbol | 152 | 153 |
+| Lane with noise | 94 | 91 |
+
+The table under "Loss of alignment" in the specification still gives the
+figures from before. The bit-slip and noise cases depend on random hit
+content, which the new timing draws differently.
+
+On these sources `link-lint`, `link-coder-test`, `link-cdc-test`,
+`link-rx-test`, `link-decoder-test`, `link-comma-test` and `fc-rx-test` pass.
+The thirteen faults of `link-planted` are all caught (the same `plant.py`
+command, run with `--jobs 2`). Rows M003, M006, M009 and M012 of the
+planted-fault table still find their lines and are caught
+(`scripts/mutate.py run --id`). On a clean copy of commit
+f1dc5ef with these files, `make tb-top` passed its 13 runs. `BUILD` was given
+as a relative path there, because `mk/tb.mk` links the model library through
+`$(CURDIR)/$(MODEL_LIB)`. The runs `r2_link_reset`, `r20_link_alignment`,
+`r4_link_clock_stop`, `burst600`, `drift`, `code_errors` and `malformed` also
+passed on the same build. In `r4_link_clock_stop` link 2 had its first good
+sub-event 371.6 µs after its clock returned, against 371.5 µs before.
+
+What failed or was not checked: the whole card was not placed and routed with
+these sources, so the 100 MHz link clocks there are not shown yet. Hold is not
+reported by these runs. The receiver needs 219 more flip-flops, 876 for the
+card. The worst path left is in `cdc_fifo`, which the Ethernet MAC, the SRAM
+buffer and the event builder use as well.
