@@ -3,12 +3,16 @@
 MUTATION_DIR := $(BUILD)/mutation
 MUTATION_TIMEOUT ?= 600
 
+# Judge four rows at a time. The baseline pattern-sim and row M020 form the longest chain,
+# so six jobs finish no sooner and only take cores from the other CI targets.
+MUTATION_JOBS ?= 4
+
 .PHONY: mutation mutation-draw mutation-draw-main
 
 # Run every row of the committed table
 mutation:
 	@mkdir -p $(MUTATION_DIR)
-	python3 scripts/mutate.py --work $(MUTATION_DIR) run --timeout $(MUTATION_TIMEOUT)
+	python3 scripts/mutate.py --work $(MUTATION_DIR) run --timeout $(MUTATION_TIMEOUT) --jobs $(MUTATION_JOBS)
 
 TESTS += mutation
 

@@ -67,7 +67,7 @@ tb-top-build: $(MODEL_LIB)
 	verilator --cc --exe --build --timing -j 2 -O2 --Mdir $(TB_TOP_DIR)/obj \
 	  --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
 	  +incdir+tb/top +incdir+rtl/pkg +incdir+rtl/lib \
-	  -CFLAGS "$(TB_CXXFLAGS)" -LDFLAGS "$(CURDIR)/$(MODEL_LIB)" \
+	  -CFLAGS "$(TB_CXXFLAGS)" -LDFLAGS "$(abspath $(MODEL_LIB))" \
 	  $(TB_RTL) $(TB_PRIMITIVES) $(TB_MODELS) tb/top/tb_top.sv \
 	  $(CURDIR)/tb/top/main_dut.cpp $(addprefix $(CURDIR)/,$(TB_COMMON)) $(CURDIR)/tb/top/harness.cpp \
 	  $(CURDIR)/tb/top/system_tests.cpp \

@@ -2,6 +2,8 @@
 # Planted-fault check
 
 import argparse
+import concurrent.futures
+import functools
 import json
 import os
 import random
@@ -10,6 +12,7 @@ import shutil
 import signal
 import subprocess
 import sys
+import threading
 import time
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -478,11 +481,27 @@ def command_draw(arguments):
 
 # Apply
 
+def require_checkout(consequence):
+    result = subprocess.run(["git", "-C", REPOSITORY, "rev-parse", "--show-toplevel"],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or os.path.realpath(result.stdout.strip()) != os.path.realpath(REPOSITORY):
+        fail(f"{REPOSITORY} is not a git checkout, so {consequence}. A copy made with git archive "
+             "has no history, so run from a clone instead")
+
+
+@functools.lru_cache(maxsize=None)
 def tracked_files():
+    require_checkout("the tracked files cannot be listed")
     result = subprocess.run(["git", "-C", REPOSITORY, "ls-files", "-z"], capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"git ls-files failed: {result.stderr.strip()}")
-    return [name for name in result.stdout.split("\0") if name]
+    return tuple(name for name in result.stdout.split("\0") if name)
+
+
+def check_tracked_files():
+    for name in tracked_files():
+        if not os.path.lexists(os.path.join(REPOSITORY, name)):
+            fail(f"tracked file {name} is missing from the work tree")
 
 
 def make_copy(destination):
@@ -540,6 +559,15 @@ def command_apply(arguments):
 
 # Run
 
+RUNNING = set()
+RUNNING_LOCK = threading.Lock()
+STOPPING = False
+
+
+def default_jobs():
+    return max(1, min(8, len(os.sched_getaffinity(0)) // 2))
+
+
 def child_environment(tree):
     environment = {key: value for key, value in os.environ.items()
                    if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
@@ -547,17 +575,47 @@ def child_environment(tree):
     return environment
 
 
+def kill_group(process):
+    try:
+        os.killpg(process.pid, signal.SIGKILL)
+    except ProcessLookupError:
+        pass
+
+
 def run_command(command, tree, log_path, timeout):
     """Run one command in its own process group and return its exit code, or None on a time-out."""
     with open(log_path, "w") as log:
         process = subprocess.Popen(command, cwd=tree, stdout=log, stderr=subprocess.STDOUT,
                                    env=child_environment(tree), start_new_session=True)
+        with RUNNING_LOCK:
+            RUNNING.add(process)
+            if STOPPING:
+                kill_group(process)
         try:
             return process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
+            kill_group(process)
             process.wait()
             return None
+        finally:
+            with RUNNING_LOCK:
+                RUNNING.discard(process)
+
+
+def stop_all():
+    global STOPPING
+    with RUNNING_LOCK:
+        STOPPING = True
+        for process in RUNNING:
+            kill_group(process)
+
+
+def stop_run(signal_number, frame):
+    """Kill every running check on SIGINT or SIGTERM, since each sits in its own session."""
+    stop_all()
+    os.write(1, f"mutate run: ERROR stopped by signal {signal_number}, every running check killed\n"
+                "0 passed, 1 failed\n".encode())
+    os._exit(128 + signal_number)
 
 
 def last_lines(path, count=8):
@@ -585,21 +643,23 @@ def build_command(row, tree):
     return command + packages + ([row["file"]] if row["file"] not in packages else [])
 
 
-def run_targets(targets, tree, folder, timeout, label):
-    """Run make targets in a copy until one fails, and return (outcome, target, log)."""
+def run_targets(targets, tree, folder, timeout, label, output):
+    """Run make targets in a copy until one fails, and return (outcome, target, log, seconds)."""
+    total = 0.0
     for target in targets:
         log_path = os.path.join(folder, f"{target}.log")
         start = time.time()
         code = run_command(["make", "--no-print-directory", f"BUILD={os.path.join(tree, 'build')}", target],
                            tree, log_path, timeout)
         seconds = time.time() - start
+        total += seconds
         if code is None:
-            print(f"mutate run: {label} {target} timed out after {timeout} s")
-            return "timeout", target, log_path
-        print(f"mutate run: {label} {target} {'passed' if code == 0 else 'failed'} ({seconds:.0f} s)")
+            output.append(f"mutate run: {label} {target} timed out after {timeout} s")
+            return "timeout", target, log_path, total
+        output.append(f"mutate run: {label} {target} {'passed' if code == 0 else 'failed'} ({seconds:.0f} s)")
         if code != 0:
-            return "failed", target, log_path
-    return "passed", None, None
+            return "failed", target, log_path, total
+    return "passed", None, None, total
 
 
 def check_committed(path):
@@ -609,6 +669,7 @@ def check_committed(path):
         print(f"mutate run: {path} is outside the repository, run as a trial table")
         return
     name = os.path.relpath(real, os.path.realpath(REPOSITORY))
+    require_checkout(f"{name} cannot be checked against the committed version")
     tracked = subprocess.run(["git", "-C", REPOSITORY, "ls-files", "--error-unmatch", name],
                              capture_output=True)
     changed = subprocess.run(["git", "-C", REPOSITORY, "diff", "--quiet", "HEAD", "--", name])
@@ -616,9 +677,98 @@ def check_committed(path):
         fail(f"{name} must be committed unchanged before any run")
 
 
+def baseline_target(target, baseline, timeout):
+    """Run one target in its own unchanged copy."""
+    folder = os.path.join(baseline, target)
+    tree = os.path.join(folder, "tree")
+    make_copy(tree)
+    output = []
+    outcome, _, log_path, seconds = run_targets([target], tree, folder, timeout, "baseline", output)
+    if outcome != "passed":
+        output.append(f"mutate run: ERROR {target} does not pass on the unchanged design, no row can be judged")
+        output += [f"    {line}" for line in last_lines(log_path)]
+    return outcome == "passed", seconds, output
+
+
+def baseline_build(sample, tree, baseline, timeout):
+    """Run the build step of one unchanged file."""
+    path = sample["file"]
+    command = build_command(sample, tree)
+    build_log = os.path.join(baseline, "build-step-" + path.replace("/", "-") + ".log")
+    code = None if command is None else run_command(command, tree, build_log, timeout)
+    if code == 0:
+        return True, [f"mutate run: baseline build step passed for {path}"]
+    output = [f"mutate run: ERROR build step fails on the unchanged {path}, no row can be judged"]
+    if command is not None:
+        output += [f"    {line}" for line in last_lines(build_log)]
+    return False, output
+
+
+def judge_row(row, label, arguments, equivalent):
+    """Plant one row's fault in its own copy, build it and run its targets."""
+    output = [f"mutate run: {label} {row['file']}:{row['line']} {row['operator']}"]
+    folder = os.path.join(arguments.work, row["id"])
+    tree = os.path.join(folder, "tree")
+    where = apply_row(row, tree)
+    detail = ""
+    if where is None:
+        status = "line-gone"
+        detail = "original line not found"
+    else:
+        command = build_command(row, tree)
+        build_log = os.path.join(folder, "build-step.log")
+        code = None if command is None else run_command(command, tree, build_log, arguments.timeout)
+        if command is None:
+            status, detail = "cannot-run", "no module found for the build step"
+        elif code != 0:
+            status = "no-build"
+            detail = "build step " + ("timed out" if code is None else f"exit {code}")
+            output += [f"    {line}" for line in last_lines(build_log)]
+        else:
+            outcome, target, log_path, _ = run_targets(row["targets"].split(","), tree, folder,
+                                                       arguments.timeout, label, output)
+            if outcome == "failed":
+                status, detail = "caught", f"{target} failed"
+                output += [f"    {line}" for line in last_lines(log_path, 4)]
+            elif outcome == "timeout":
+                status, detail = "timeout", f"{target} timed out"
+            else:
+                status, detail = "missed", "every target passed"
+    if row["id"] in equivalent and status == "missed":
+        status, detail = "equivalent", equivalent[row["id"]]
+    elif row["id"] in equivalent:
+        detail += ", although it is listed as equivalent"
+    output.append(f"mutate run: {label} {status}, {detail}")
+    if status in ("caught", "equivalent") and not arguments.keep:
+        shutil.rmtree(tree, ignore_errors=True)
+    return status, output
+
+
+def in_order(jobs):
+    """Print the lines of each job in list order as soon as it and every job before it are done."""
+    results = []
+    for job in jobs:
+        try:
+            *result, output = job.result()
+        except SystemExit as error:
+            stop_all()
+            os._exit(error.code if isinstance(error.code, int) else 1)
+        except BaseException as error:
+            stop_all()
+            print(f"mutate run: ERROR {type(error).__name__}: {error}, every running check killed")
+            print("0 passed, 1 failed")
+            os._exit(1)
+        for line in output:
+            print(line)
+        results.append(result)
+    return results
+
+
 def command_run(arguments):
     global SUMMARY_ON_FAIL
     SUMMARY_ON_FAIL = True
+    if arguments.jobs < 1:
+        fail(f"--jobs {arguments.jobs}, at least 1 is needed")
     check_committed(arguments.table)
     table = read_table(arguments.table)
     equivalent = {row["id"]: row["reason"] for row in read_tsv(arguments.equivalent, EQUIVALENT_COLUMNS)}
@@ -627,79 +777,46 @@ def command_run(arguments):
     rows = [find_row(table, identifier) for identifier in arguments.id] if arguments.id else table
     if not rows:
         fail(f"{arguments.table} holds no rows")
+    if len({row["id"] for row in rows}) != len(rows):
+        fail("a row is given twice, and its copies would collide")
+    check_tracked_files()
+    sys.stdout.reconfigure(line_buffering=True)
     os.makedirs(arguments.work, exist_ok=True)
+    signal.signal(signal.SIGINT, stop_run)
+    signal.signal(signal.SIGTERM, stop_run)
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs)
 
-    # Check that every target passes on the unchanged design
+    # Check that every target and build step passes on the unchanged design
     baseline_targets = sorted({target for row in rows for target in row["targets"].split(",")})
     baseline = os.path.join(arguments.work, "baseline")
-    print(f"mutate run: baseline copy, targets {' '.join(baseline_targets)}")
+    print(f"mutate run: baseline copies, targets {' '.join(baseline_targets)}, {arguments.jobs} jobs")
     make_copy(os.path.join(baseline, "tree"))
-    outcome, target, log_path = run_targets(baseline_targets, os.path.join(baseline, "tree"), baseline,
-                                            arguments.timeout, "baseline")
-    if outcome != "passed":
-        print(f"mutate run: ERROR {target} does not pass on the unchanged design, no row can be judged")
-        for line in last_lines(log_path):
-            print(f"    {line}")
+    target_jobs = [pool.submit(baseline_target, target, baseline, arguments.timeout)
+                   for target in baseline_targets]
+    samples = {}
+    for row in rows:
+        samples.setdefault(row["file"], row)
+    build_jobs = [pool.submit(baseline_build, samples[path], os.path.join(baseline, "tree"), baseline,
+                              arguments.timeout)
+                  for path in sorted(samples)]
+    target_results = in_order(target_jobs)
+    build_results = in_order(build_jobs)
+    if not all(result[0] for result in target_results + build_results):
         print(f"0 passed, {len(rows)} failed")
         sys.exit(1)
 
-    # Check that the build step passes on every unchanged file
-    for path in sorted({row["file"] for row in rows}):
-        sample = next(row for row in rows if row["file"] == path)
-        command = build_command(sample, os.path.join(baseline, "tree"))
-        build_log = os.path.join(baseline, "build-step.log")
-        code = None if command is None else run_command(command, os.path.join(baseline, "tree"), build_log,
-                                                        arguments.timeout)
-        if code != 0:
-            print(f"mutate run: ERROR build step fails on the unchanged {path}, no row can be judged")
-            if command is not None:
-                for line in last_lines(build_log):
-                    print(f"    {line}")
-            print(f"0 passed, {len(rows)} failed")
-            sys.exit(1)
-        print(f"mutate run: baseline build step passed for {path}")
-
-    results = []
-    for count, row in enumerate(rows, start=1):
-        label = f"[{count}/{len(rows)}] {row['id']}"
-        folder = os.path.join(arguments.work, row["id"])
-        tree = os.path.join(folder, "tree")
-        print(f"mutate run: {label} {row['file']}:{row['line']} {row['operator']}")
-        where = apply_row(row, tree)
-        detail = ""
-        if where is None:
-            status = "line-gone"
-            detail = "original line not found"
-        else:
-            command = build_command(row, tree)
-            build_log = os.path.join(folder, "build-step.log")
-            code = None if command is None else run_command(command, tree, build_log, arguments.timeout)
-            if command is None:
-                status, detail = "cannot-run", "no module found for the build step"
-            elif code != 0:
-                status = "no-build"
-                detail = "build step " + ("timed out" if code is None else f"exit {code}")
-                for line in last_lines(build_log):
-                    print(f"    {line}")
-            else:
-                outcome, target, log_path = run_targets(row["targets"].split(","), tree, folder,
-                                                        arguments.timeout, label)
-                if outcome == "failed":
-                    status, detail = "caught", f"{target} failed"
-                    for line in last_lines(log_path, 4):
-                        print(f"    {line}")
-                elif outcome == "timeout":
-                    status, detail = "timeout", f"{target} timed out"
-                else:
-                    status, detail = "missed", "every target passed"
-        if row["id"] in equivalent and status == "missed":
-            status, detail = "equivalent", equivalent[row["id"]]
-        elif row["id"] in equivalent:
-            detail += ", although it is listed as equivalent"
-        print(f"mutate run: {label} {status}, {detail}")
-        results.append(dict(row, status=status))
-        if status in ("caught", "equivalent") and not arguments.keep:
-            shutil.rmtree(tree, ignore_errors=True)
+    # Start the rows with the longest baseline time first, and report them in table order
+    seconds = dict(zip(baseline_targets, (spent for _, spent in target_results)))
+    order = sorted(range(len(rows)),
+                   key=lambda index: -sum(seconds[target] for target in rows[index]["targets"].split(",")))
+    print(f"mutate run: {len(rows)} rows, {arguments.jobs} at a time, longest first")
+    jobs = [None] * len(rows)
+    for index in order:
+        label = f"[{index + 1}/{len(rows)}] {rows[index]['id']}"
+        jobs[index] = pool.submit(judge_row, rows[index], label, arguments, equivalent)
+    statuses = in_order(jobs)
+    pool.shutdown()
+    results = [dict(row, status=status) for row, (status,) in zip(rows, statuses)]
 
     # Write the report with the status column filled
     report = arguments.report or os.path.join(arguments.work, "report.tsv")
@@ -748,6 +865,7 @@ def main():
     run = commands.add_parser("run", help="plant each row's fault and run its targets")
     run.add_argument("--id", action="append", default=[])
     run.add_argument("--timeout", type=int, default=900)
+    run.add_argument("--jobs", type=int, default=default_jobs(), help="rows judged side by side")
     run.add_argument("--equivalent", default=os.path.join(REPOSITORY, "tests/mutations/equivalent.tsv"))
     run.add_argument("--report")
     run.add_argument("--keep", action="store_true", help="keep the copies of caught rows")

@@ -2,9 +2,9 @@
 
 Each row of `table.tsv` plants one fault in a copy of the repository and names
 the make targets that must catch it. `scripts/mutate.py` draws the rows, and
-`make mutation` plants every fault in turn and runs its targets. The table is
-committed before any run. A row is taken out only when its fault does not build
-or its line is gone, and later draws only append rows.
+`make mutation` plants every fault in a copy of its own and runs its targets.
+The table is committed before any run. A row is taken out only when its fault
+does not build or its line is gone, and later draws only append rows.
 
 ## Table format
 
@@ -122,11 +122,31 @@ the `io-ring` recipe, so no later draw can take more rows from it.
 make mutation
 ```
 
-The run first copies the unchanged repository and checks that every target of
-the selected rows passes on it, and that the build step passes on every file
-that the rows change. A row is then judged in its own copy under
+The run first checks the unchanged repository. Every target of the selected
+rows runs in its own copy under `$(BUILD)/mutation/baseline/<target>/tree`, and
+the build step runs on every file that the rows change. All of them must pass
+before any row is judged. A row is then judged in its own copy under
 `$(BUILD)/mutation/<id>/tree`, made from `git ls-files`, with `BUILD` inside
-that copy. Each command gets a time-out (`MUTATION_TIMEOUT`, 600 s).
+that copy, so rows that share a target never write the same files. Each
+command gets a time-out (`MUTATION_TIMEOUT`, 600 s).
+
+The checks run side by side, four at a time in `make mutation`
+(`MUTATION_JOBS`). Without `--jobs` the script takes half the cores, at most
+eight. Rows whose targets took longest in the baseline start first, so that
+the `pattern-sim` rows do not hold up the end of the run. The lines of each
+row are printed as one block once that row and every row above it are done,
+so the console and the report follow the order of the table.
+
+The run cannot end before its longest chain, which is the baseline
+`pattern-sim` (about 2 minutes) followed by the `pattern-sim` of row M020
+(about 6 minutes). Four jobs already reach that, so more jobs would only take
+cores from the CI targets that run next to `mutation`. No row uses the
+top-level testbench, and four jobs peak at about 6 GB.
+
+The run needs a git checkout, and a clone will do. A copy made with
+`git archive` is refused, because the table cannot be checked against the
+committed version there. If you stop the run (Ctrl-C or SIGTERM), every check
+that is still running is killed with it.
 
 | Status | Meaning | Counted as |
 |---|---|---|
