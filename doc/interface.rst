@@ -899,12 +899,12 @@ Requests that meet                    Outcome
 ====================================  ==============================================
 Stray words of several sectors in     ``STRAY`` counts one
 the same cycle
-``RAW_USED`` or ``SEGMENT_USED``      The read returns the level of the cycle
-read while words are written or       before it, so a change in that cycle or in the
-freed                                 cycle of the read shows in the next read
-``PENDING`` read in the cycle that    The read returns the value before the change
+``RAW_USED`` or ``SEGMENT_USED``      The read returns the level of its own cycle
+read while words are written or       (the cycle of ``reg_valid``), so a change in
+freed                                 that cycle shows in the next read
+``PENDING`` read in the cycle that    The read returns the value after the change
 it changes
-A setting and the BUSY levels         The levels follow a new setting two cycles
+A setting and the BUSY levels         The levels follow a new setting three cycles
                                       after its write
 ====================================  ==============================================
 

@@ -10,3 +10,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/sram/sram_core.sv" -match "*readout_desc
 
 // The buffer's own package is read by every lint of the card, which uses none of it
 lint_off -rule UNUSEDPARAM -file "*rtl/sram/sram_pkg.sv"
+
+// The engine never executes the empty operation, so its flag is not tested
+lint_off -rule UNUSEDSIGNAL -file "*rtl/sram/sram_core.sv" -match "*'op_is'*"

@@ -129,7 +129,9 @@ module sram_core
 
   // The engine forms the new descriptor in the cycle after its execute cycle
   // and writes it one cycle later, still before the read of the next operation.
-  descriptor_t ring [RING];
+  // A word is therefore never read in the cycle it is written, and no_rw_check
+  // keeps synthesis from adding a read-during-write bypass across the two ports.
+  (* no_rw_check *) descriptor_t ring [RING];
   descriptor_t ring_q;
   logic                 ring_read;
   logic [RING_LOG2-1:0] ring_read_index;
@@ -155,12 +157,19 @@ module sram_core
 
   assign ring_level = write_pointer - head;
 
+  // The registered level serves the full test and the water marks
+  logic [10:0] ring_level_q;
+
+  always_ff @(posedge clk) ring_level_q <= ring_level;
+
   // Engine requests from the writers
 
   typedef enum logic [3:0] {
     OP_NONE, OP_ALLOC, OP_DECIDE, OP_SKIP_MESSAGE, OP_RAW_OPEN, OP_RAW_CLOSE,
     OP_SEGMENT, OP_RESULT, OP_DOWN_STEP, OP_HEAD, OP_FREE
   } op_t;
+
+  localparam int OPS = 11;
 
   logic [S-1:0]           open_request;
   logic [S-1:0]           close_request;
@@ -207,6 +216,45 @@ module sram_core
     return (value == 16'hFFFF) ? value : value + 16'd1;
   endfunction
 
+  // Events of the execute cycle, counted a cycle later
+  typedef struct packed {
+    logic stored;
+    logic readout;
+    logic rejected;
+    logic expired;
+    logic forced;
+    logic truncated;
+    logic late;
+    logic unknown;
+    logic segment_drop;
+  } count_events_t;
+
+  count_events_t counted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stored_count <= '0;
+      readout_count <= '0;
+      rejected_count <= '0;
+      expired_count <= '0;
+      forced_count <= '0;
+      truncated_count <= '0;
+      late_count <= '0;
+      unknown_count <= '0;
+      segment_drop_count <= '0;
+    end else begin
+      if (counted.stored) stored_count <= bump(stored_count);
+      if (counted.readout) readout_count <= bump(readout_count);
+      if (counted.rejected) rejected_count <= bump(rejected_count);
+      if (counted.expired) expired_count <= bump(expired_count);
+      if (counted.forced) forced_count <= bump(forced_count);
+      if (counted.truncated) truncated_count <= bump(truncated_count);
+      if (counted.late) late_count <= bump(late_count);
+      if (counted.unknown) unknown_count <= bump(unknown_count);
+      if (counted.segment_drop) segment_drop_count <= bump(segment_drop_count);
+    end
+  end
+
   // Engine: one descriptor read, modify and write per operation
 
   // Hold one message in a register, because the crossing FIFO's block RAM
@@ -226,10 +274,14 @@ module sram_core
 
   op_t                  op;
   op_t                  op_next;
+  // The operation and the execute cycle are also kept as single flags, so that the
+  // execute decisions start from one bit each instead of decoding the encoded values
+  logic [OPS-1:0]       op_is;
+  logic                 exec_cycle;
   logic [1:0]           op_sector;
   logic [1:0]           op_sector_next;
   logic [RING_LOG2-1:0] op_index;
-  logic [RING_LOG2-1:0] op_index_next;
+  logic [RING_LOG2-1:0] pick_index;
   fc_message_t          op_message;
   tag_t                 op_tag;
   logic [9:0]           op_length;
@@ -281,16 +333,16 @@ module sram_core
     down_first = first_from(down_candidate, down_turn);
   end
 
-  // The first requester at or after turn, as a one-hot vector
+  // The first requester at or after turn, as a one-hot vector. Each requester is
+  // masked by those served before it, which keeps the logic two LUT levels deep.
   function automatic logic [3:0] first_from(input logic [3:0] requests, input logic [1:0] turn);
-    logic [3:0] rotated;
     logic [3:0] first;
-    rotated = (requests >> turn) | (requests << (3'd4 - 3'(turn)));
-    first[0] = rotated[0];
-    first[1] = rotated[1] && !rotated[0];
-    first[2] = rotated[2] && !rotated[1] && !rotated[0];
-    first[3] = rotated[3] && !rotated[2] && !rotated[1] && !rotated[0];
-    return (first << turn) | (first >> (3'd4 - 3'(turn)));
+    logic [3:0] ahead;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) ahead[j] = 2'(j - turn) < 2'(i - turn);
+      first[i] = requests[i] && (requests & ahead) == '0;
+    end
+    return first;
   endfunction
 
   function automatic logic [1:0] index_of(input logic [3:0] one_hot);
@@ -344,19 +396,20 @@ module sram_core
     pick_down_turn <= index_of(down_first) + 2'd1;
   end
 
-  // The descriptor index and the tag follow from the registered choice
+  // Take the descriptor index from the registered choice and hold it in a register
+  // for the read. Only the execute and write cycles of an operation move the cursors,
+  // so the index is the same as one formed in the read cycle.
   always_comb begin
-    case (op)
-      OP_ALLOC: op_index_next = write_pointer[RING_LOG2-1:0];
-      OP_DECIDE: op_index_next = decision_cursor[RING_LOG2-1:0];
-      OP_RAW_OPEN, OP_RAW_CLOSE, OP_DOWN_STEP: op_index_next = raw_cursor[op_sector][RING_LOG2-1:0];
-      OP_SEGMENT, OP_RESULT: op_index_next = result_cursor[op_sector][RING_LOG2-1:0];
-      default: op_index_next = head[RING_LOG2-1:0];
+    case (pick_op)
+      OP_ALLOC: pick_index = write_pointer[RING_LOG2-1:0];
+      OP_DECIDE: pick_index = decision_cursor[RING_LOG2-1:0];
+      OP_RAW_OPEN, OP_RAW_CLOSE, OP_DOWN_STEP: pick_index = raw_cursor[pick_sector][RING_LOG2-1:0];
+      OP_SEGMENT, OP_RESULT: pick_index = result_cursor[pick_sector][RING_LOG2-1:0];
+      default: pick_index = head[RING_LOG2-1:0];
     endcase
   end
 
   assign ring_read = stage == E_READ;
-  assign ring_read_index = op_index_next;
 
   // Decision of the operation in flight, from the descriptor just read
   descriptor_t    d;
@@ -404,8 +457,8 @@ module sram_core
   end
 
   // Pointer comparisons of the operation in flight, registered in the compare
-  // cycle; only the execute cycle moves the pointers, and a writer opens or
-  // closes only on an answer, so they still hold when the operation executes
+  // cycle; only the execute and write cycles move the pointers, and a writer opens
+  // or closes only on an answer, so they still hold when the operation executes
   logic [S-1:0] writer_on_head;
   sector_entry_t op_entry;
   logic         segment_full;
@@ -415,6 +468,10 @@ module sram_core
   logic         ring_full;
   logic         head_empty;
   logic         op_writer_open;
+  logic [S-1:0] raw_cursor_on_head;
+  logic [S-1:0] result_cursor_on_head;
+  logic         decision_on_head;
+  logic         cut_on_head;
 
   always_ff @(posedge clk) begin : compare
     sector_entry_t selected;
@@ -425,8 +482,14 @@ module sram_core
       message_at_end <= decision_cursor == write_pointer;
       raw_at_end <= raw_cursor[op_sector] == write_pointer;
       result_at_end <= result_cursor[op_sector] == write_pointer;
-      ring_full <= ring_level == 11'(RING);
+      ring_full <= ring_level_q == 11'(RING);
       head_empty <= head == write_pointer;
+      for (int s = 0; s < S; s++) begin
+        raw_cursor_on_head[s] <= raw_cursor[s] == head;
+        result_cursor_on_head[s] <= result_cursor[s] == head;
+      end
+      decision_on_head <= decision_cursor == head;
+      cut_on_head <= cut_valid && cut_index == head[RING_LOG2-1:0];
       op_writer_open <= writer_open[op_sector];
       op_entry <= selected;
       segment_full <= selected.segments == 8'hFF || segment_used_q[op_sector] > 16'(SEGMENT_WORDS - 8);
@@ -441,11 +504,11 @@ module sram_core
 
   always_comb begin
     decide_pop = 1'b0;
-    if (op == OP_DECIDE)
+    if (op_is[OP_DECIDE])
       decide_pop = message_at_end || !tag_ahead;
   end
 
-  assign message_taken = stage == E_EXEC && (op == OP_ALLOC || op == OP_SKIP_MESSAGE || decide_pop);
+  assign message_taken = exec_cycle && (op_is[OP_ALLOC] || op_is[OP_SKIP_MESSAGE] || decide_pop);
 
   // Pending counts follow the engine a cycle later
   logic [S-1:0] pending_up;
@@ -463,16 +526,23 @@ module sram_core
     for (int s = 0; s < S; s++) begin
       raw_tail[s] <= raw_advance(raw_tail[s], 18'(from_readout ? out_raw_length[s] : d_raw_length[s]));
       segment_tail[s] <= segment_tail[s] + {6'd0, from_readout ? out_segments[s] : d_segments[s], 2'b00};
-      if (raw_cursor[s] == head) raw_cursor[s] <= head + 1'b1;
-      if (result_cursor[s] == head) result_cursor[s] <= head + 1'b1;
+      if (raw_cursor_on_head[s]) raw_cursor[s] <= head + 1'b1;
+      if (result_cursor_on_head[s]) result_cursor[s] <= head + 1'b1;
     end
-    if (decision_cursor == head) decision_cursor <= head + 1'b1;
+    if (decision_on_head) decision_cursor <= head + 1'b1;
     head <= head + 1'b1;
-    if (cut_valid && cut_index == head[RING_LOG2-1:0]) cut_valid <= 1'b0;
+    if (cut_on_head) cut_valid <= 1'b0;
   endtask
 
-  // Result of the execute cycle, merged into the descriptor in the write cycle
+  // Result of the execute cycle, merged into the descriptor in the write cycle. The
+  // pointer steps are also taken there, which keeps the adders out of the execute
+  // decisions.
   sector_entry_t        new_entry;
+  logic                 alloc_step;
+  logic                 decision_step;
+  logic                 raw_step;
+  logic                 result_step;
+  logic                 segment_step;
   logic                 write_pending;
   logic [13:0]          alloc_stamp;
   logic [S-1:0]         alloc_up;
@@ -485,6 +555,13 @@ module sram_core
 
     answer_valid <= 1'b0;
     readout_start <= 1'b0;
+    counted <= '0;
+    exec_cycle <= 1'b0;
+    alloc_step <= 1'b0;
+    decision_step <= 1'b0;
+    raw_step <= 1'b0;
+    result_step <= 1'b0;
+    segment_step <= 1'b0;
     ring_write <= 1'b0;
     pending_up <= '0;
     pending_down <= '0;
@@ -507,23 +584,183 @@ module sram_core
       free_pending <= 1'b0;
       raw_turn <= '0;
       down_turn <= '0;
-      stored_count <= '0;
-      readout_count <= '0;
-      rejected_count <= '0;
-      expired_count <= '0;
-      forced_count <= '0;
-      truncated_count <= '0;
-      late_count <= '0;
-      unknown_count <= '0;
-      segment_drop_count <= '0;
+    end else if (exec_cycle) begin
+      stage <= E_WRITE;
+      d_next = '0;
+      entry = op_entry;
+      head_entry = '0;
+      write_back = 1'b0;
+      answer_to <= 3'(op_sector);
+      answer_index <= op_index;
+
+      case (1'b1)
+        op_is[OP_ALLOC]: begin
+          if (ring_full) begin
+            counted.unknown <= 1'b1;
+          end else begin
+            alloc_stamp <= now_us;
+            alloc_up <= sector_up;
+            write_back = 1'b1;
+            alloc_step <= 1'b1;
+            newest_tag <= op_message.tag;
+            newest_valid <= 1'b1;
+            pending_up <= sector_up;
+            counted.stored <= 1'b1;
+          end
+        end
+
+        op_is[OP_SKIP_MESSAGE]: ;
+
+        op_is[OP_DECIDE]: begin
+          if (message_at_end) begin
+            counted.unknown <= 1'b1;
+          end else if (tag_equal) begin
+            if (d.decision == DECISION_NONE) write_back = 1'b1;
+            decision_step <= 1'b1;
+          end else if (tag_ahead) begin
+            decision_step <= 1'b1;
+          end else begin
+            counted.late <= 1'b1;
+          end
+        end
+
+        op_is[OP_RAW_OPEN]: begin
+          answer_valid <= 1'b1;
+          if (raw_at_end) begin
+            if (newest_valid && !newest_ahead) begin
+              answer <= ANSWER_DROP;
+              counted.late <= 1'b1;
+            end else begin
+              answer <= ANSWER_WAIT;
+            end
+          end else if (tag_equal && !entry.raw_closed) begin
+            answer <= ANSWER_OPEN;
+          end else if (tag_equal) begin
+            // Closed as missing or by the 1 ms rule: the record came too late
+            answer <= ANSWER_DROP;
+            counted.late <= 1'b1;
+          end else if (tag_ahead) begin
+            if (!entry.raw_closed) begin
+              entry.raw_closed = 1'b1;
+              entry.missing = 1'b1;
+              write_back = 1'b1;
+              pending_down[op_sector] <= 1'b1;
+            end
+            raw_step <= 1'b1;
+            answer <= ANSWER_RETRY;
+          end else begin
+            answer <= ANSWER_DROP;
+            counted.late <= 1'b1;
+          end
+        end
+
+        op_is[OP_RAW_CLOSE]: begin
+          entry.raw_closed = 1'b1;
+          entry.raw_length = op_length;
+          entry.truncated = op_truncated;
+          write_back = 1'b1;
+          raw_step <= 1'b1;
+          pending_down[op_sector] <= 1'b1;
+          if (op_truncated) counted.truncated <= 1'b1;
+          answer_valid <= 1'b1;
+          answer <= ANSWER_DONE;
+        end
+
+        op_is[OP_SEGMENT], op_is[OP_RESULT]: begin
+          answer_valid <= 1'b1;
+          answer_to <= 3'd4;
+          answer_segment_offset <= segment_head[op_sector][14:2];
+          if (result_at_end) begin
+            if (newest_valid && !newest_ahead) begin
+              answer <= ANSWER_DROP;
+              counted.late <= 1'b1;
+            end else begin
+              answer <= ANSWER_WAIT;
+            end
+          end else if (tag_equal) begin
+            if (entry.result_closed) begin
+              answer <= ANSWER_DROP;
+              counted.late <= 1'b1;
+            end else if (op_is[OP_RESULT]) begin
+              entry.result_closed = 1'b1;
+              entry.result_seen = 1'b1;
+              entry.status = record_status;
+              write_back = 1'b1;
+              result_step <= 1'b1;
+              answer <= ANSWER_DONE;
+            end else if (segment_full) begin
+              answer <= ANSWER_DROP;
+              counted.segment_drop <= 1'b1;
+            end else begin
+              entry.segments = entry.segments + 8'd1;
+              write_back = 1'b1;
+              segment_step <= 1'b1;
+              answer <= ANSWER_WRITE;
+            end
+          end else if (tag_ahead) begin
+            entry.result_closed = 1'b1;
+            write_back = 1'b1;
+            result_step <= 1'b1;
+            answer <= ANSWER_RETRY;
+          end else begin
+            answer <= ANSWER_DROP;
+            counted.late <= 1'b1;
+          end
+        end
+
+        op_is[OP_DOWN_STEP]: if (!raw_at_end && !op_writer_open) begin
+          if (!entry.raw_closed) begin
+            entry.raw_closed = 1'b1;
+            entry.missing = 1'b1;
+            write_back = 1'b1;
+            pending_down[op_sector] <= 1'b1;
+          end
+          raw_step <= 1'b1;
+        end
+
+        op_is[OP_HEAD]: if (!head_empty) begin
+          if (!d.forced && age_force && !head_closed) begin
+            // Force the head, merged in the write cycle
+            for (int s = 0; s < S; s++)
+              if (!d_raw_closed[s] && !writer_on_head[s]) pending_down[s] <= 1'b1;
+            write_back = 1'b1;
+            cut_valid <= 1'b1;
+            cut_index <= op_index;
+            counted.forced <= 1'b1;
+          end else if (head_closed) begin
+            if (d.decision == DECISION_ACCEPT) begin
+              readout_start <= 1'b1;
+              readout_descriptor <= d;
+            end else if (d.decision == DECISION_REJECT) begin
+              free_head(1'b0);
+              counted.rejected <= 1'b1;
+            end else if (age_expire) begin
+              free_head(1'b0);
+              counted.expired <= 1'b1;
+            end
+          end
+        end
+
+        op_is[OP_FREE]: begin
+          free_head(1'b1);
+          free_pending <= 1'b0;
+          counted.readout <= 1'b1;
+        end
+
+        default: ;
+      endcase
+
+      new_entry <= entry;
+      write_pending <= write_back;
     end else if (stage == E_READ || stage == E_LOAD || stage == E_COMPARE) begin
       d_next = '0;
       entry = '0;
       head_entry = '0;
       write_back = 1'b0;
       stage <= stage_t'(stage + 3'd1);
+      exec_cycle <= stage == E_COMPARE;
       if (stage == E_READ) begin
-        op_index <= op_index_next;
+        op_index <= ring_read_index;
         op_length <= close_length[op_sector];
         op_truncated <= close_truncated[op_sector];
         op_cut <= close_cut[op_sector];
@@ -541,179 +778,13 @@ module sram_core
       if (pick_op != OP_NONE) begin
         stage <= E_READ;
         op <= pick_op;
+        op_is <= OPS'(1) << pick_op;
         op_sector <= pick_sector;
+        ring_read_index <= pick_index;
         op_message <= message_word;
         if (pick_op == OP_RAW_OPEN || pick_op == OP_RAW_CLOSE) raw_turn <= pick_raw_turn;
         if (pick_op == OP_DOWN_STEP) down_turn <= pick_down_turn;
       end
-    end else if (stage == E_EXEC) begin
-      stage <= E_WRITE;
-      d_next = '0;
-      entry = op_entry;
-      head_entry = '0;
-      write_back = 1'b0;
-      answer_to <= 3'(op_sector);
-      answer_index <= op_index;
-
-      case (op)
-        OP_ALLOC: begin
-          if (ring_full) begin
-            unknown_count <= bump(unknown_count);
-          end else begin
-            alloc_stamp <= now_us;
-            alloc_up <= sector_up;
-            write_back = 1'b1;
-            write_pointer <= write_pointer + 1'b1;
-            newest_tag <= op_message.tag;
-            newest_valid <= 1'b1;
-            pending_up <= sector_up;
-            stored_count <= bump(stored_count);
-          end
-        end
-
-        OP_SKIP_MESSAGE: ;
-
-        OP_DECIDE: begin
-          if (message_at_end) begin
-            unknown_count <= bump(unknown_count);
-          end else if (tag_equal) begin
-            if (d.decision == DECISION_NONE) write_back = 1'b1;
-            decision_cursor <= decision_cursor + 1'b1;
-          end else if (tag_ahead) begin
-            decision_cursor <= decision_cursor + 1'b1;
-          end else begin
-            late_count <= bump(late_count);
-          end
-        end
-
-        OP_RAW_OPEN: begin
-          answer_valid <= 1'b1;
-          if (raw_at_end) begin
-            if (newest_valid && !newest_ahead) begin
-              answer <= ANSWER_DROP;
-              late_count <= bump(late_count);
-            end else begin
-              answer <= ANSWER_WAIT;
-            end
-          end else if (tag_equal && !entry.raw_closed) begin
-            answer <= ANSWER_OPEN;
-          end else if (tag_equal) begin
-            // Closed as missing or by the 1 ms rule: the record came too late
-            answer <= ANSWER_DROP;
-            late_count <= bump(late_count);
-          end else if (tag_ahead) begin
-            if (!entry.raw_closed) begin
-              entry.raw_closed = 1'b1;
-              entry.missing = 1'b1;
-              write_back = 1'b1;
-              pending_down[op_sector] <= 1'b1;
-            end
-            raw_cursor[op_sector] <= raw_cursor[op_sector] + 1'b1;
-            answer <= ANSWER_RETRY;
-          end else begin
-            answer <= ANSWER_DROP;
-            late_count <= bump(late_count);
-          end
-        end
-
-        OP_RAW_CLOSE: begin
-          entry.raw_closed = 1'b1;
-          entry.raw_length = op_length;
-          entry.truncated = op_truncated;
-          write_back = 1'b1;
-          raw_cursor[op_sector] <= raw_cursor[op_sector] + 1'b1;
-          pending_down[op_sector] <= 1'b1;
-          if (op_truncated) truncated_count <= bump(truncated_count);
-          answer_valid <= 1'b1;
-          answer <= ANSWER_DONE;
-        end
-
-        OP_SEGMENT, OP_RESULT: begin
-          answer_valid <= 1'b1;
-          answer_to <= 3'd4;
-          answer_segment_offset <= segment_head[op_sector][14:2];
-          if (result_at_end) begin
-            if (newest_valid && !newest_ahead) begin
-              answer <= ANSWER_DROP;
-              late_count <= bump(late_count);
-            end else begin
-              answer <= ANSWER_WAIT;
-            end
-          end else if (tag_equal) begin
-            if (entry.result_closed) begin
-              answer <= ANSWER_DROP;
-              late_count <= bump(late_count);
-            end else if (op == OP_RESULT) begin
-              entry.result_closed = 1'b1;
-              entry.result_seen = 1'b1;
-              entry.status = record_status;
-              write_back = 1'b1;
-              result_cursor[op_sector] <= result_cursor[op_sector] + 1'b1;
-              answer <= ANSWER_DONE;
-            end else if (segment_full) begin
-              answer <= ANSWER_DROP;
-              segment_drop_count <= bump(segment_drop_count);
-            end else begin
-              entry.segments = entry.segments + 8'd1;
-              write_back = 1'b1;
-              segment_head[op_sector] <= segment_head[op_sector] + 16'd4;
-              answer <= ANSWER_WRITE;
-            end
-          end else if (tag_ahead) begin
-            entry.result_closed = 1'b1;
-            write_back = 1'b1;
-            result_cursor[op_sector] <= result_cursor[op_sector] + 1'b1;
-            answer <= ANSWER_RETRY;
-          end else begin
-            answer <= ANSWER_DROP;
-            late_count <= bump(late_count);
-          end
-        end
-
-        OP_DOWN_STEP: if (!raw_at_end && !op_writer_open) begin
-          if (!entry.raw_closed) begin
-            entry.raw_closed = 1'b1;
-            entry.missing = 1'b1;
-            write_back = 1'b1;
-            pending_down[op_sector] <= 1'b1;
-          end
-          raw_cursor[op_sector] <= raw_cursor[op_sector] + 1'b1;
-        end
-
-        OP_HEAD: if (!head_empty) begin
-          if (!d.forced && age_force && !head_closed) begin
-            // Force the head, merged in the write cycle
-            for (int s = 0; s < S; s++)
-              if (!d_raw_closed[s] && !writer_on_head[s]) pending_down[s] <= 1'b1;
-            write_back = 1'b1;
-            cut_valid <= 1'b1;
-            cut_index <= op_index;
-            forced_count <= bump(forced_count);
-          end else if (head_closed) begin
-            if (d.decision == DECISION_ACCEPT) begin
-              readout_start <= 1'b1;
-              readout_descriptor <= d;
-            end else if (d.decision == DECISION_REJECT) begin
-              free_head(1'b0);
-              rejected_count <= bump(rejected_count);
-            end else if (age_expire) begin
-              free_head(1'b0);
-              expired_count <= bump(expired_count);
-            end
-          end
-        end
-
-        OP_FREE: begin
-          free_head(1'b1);
-          free_pending <= 1'b0;
-          readout_count <= bump(readout_count);
-        end
-
-        default: ;
-      endcase
-
-      new_entry <= entry;
-      write_pending <= write_back;
     end else begin
       stage <= E_IDLE;
       entry = '0;
@@ -763,6 +834,13 @@ module sram_core
       ring_write <= write_pending;
       ring_write_index <= op_index;
       ring_write_data <= d_next;
+
+      // Step the pointers decided in the execute cycle
+      if (alloc_step) write_pointer <= write_pointer + 1'b1;
+      if (decision_step) decision_cursor <= decision_cursor + 1'b1;
+      if (raw_step) raw_cursor[op_sector] <= raw_cursor[op_sector] + 1'b1;
+      if (result_step) result_cursor[op_sector] <= result_cursor[op_sector] + 1'b1;
+      if (segment_step) segment_head[op_sector] <= segment_head[op_sector] + 16'd4;
     end
 
     if (!rst && readout_finished) free_pending <= 1'b1;
@@ -773,7 +851,9 @@ module sram_core
   // and the owner issues in it only if it still can (the grant); otherwise the
   // slot stays empty. This keeps the choice off the command path.
 
-  logic [S-1:0]       raw_write_request;
+  // Keep the requests as nets, so that synthesis maps each writer's request on its own
+  // and the choice behind them stays two LUT levels deep
+  (* keep *) logic [S-1:0] raw_write_request;
   logic [S-1:0]       raw_issue_ok;
   logic [31:0]        raw_write_data [S];
   logic [S-1:0]       raw_slot;
@@ -875,21 +955,53 @@ module sram_core
     assign writer_index[s] = index;
     assign stray_bump[s] = stray;
     assign timeout_bump[s] = timeout;
-    // The fill level is two cycles old here and a slot is chosen a cycle ahead,
-    // so four words are kept in hand
+
+    // The fill test is three cycles old here and a slot is chosen a cycle ahead,
+    // so five words are kept in hand
+    logic region_room;
     logic room_next;
     logic cut_next;
     logic writable;
-    assign room_next = raw_used_q[s] < 18'(RAW_WORDS - 4) && length < 10'(MAX_RECORD_WORDS - 3);
+
+    always_ff @(posedge clk) region_room <= raw_used_q[s] < 18'(RAW_WORDS - 5);
+
+    assign room_next = region_room && length < 10'(MAX_RECORD_WORDS - 3);
     assign cut_next = cut_valid && cut_index == index;
     assign answered = answer_valid && answer_to == 3'(s);
 
-    // Register space and cut, and their merge for the arbiter
+    // Register space and cut, and their merge for the issue check
     always_ff @(posedge clk) begin
       space <= room_next;
       is_cut <= cut_next;
       writable <= room_next && !cut_next;
     end
+
+    // Flags of the writing states, set with the state itself
+    logic in_header;
+    logic in_body;
+
+    task automatic enter(input writer_state_t next);
+      state <= next;
+      in_header <= next == W_HEAD0 || next == W_HEAD1;
+      in_body <= next == W_BODY;
+    endtask
+
+    // Register what the slot request needs of the state, the space and the abort.
+    // These lag by a cycle. A request made on them can only cost an empty slot,
+    // because the issue check in the slot uses the current state.
+    logic request_enable;
+    (* keep *) logic first_ready;
+    (* keep *) logic second_ready;
+
+    always_ff @(posedge clk) begin
+      if (rst) request_enable <= 1'b0;
+      else request_enable <= (in_header || in_body) && room_next && !cut_next && !aborted && !raw_abort[s];
+    end
+
+    // Whether a word is ready for the next slot, without and with this cycle's slot.
+    // Both are kept as nets, so that synthesis does not merge them with the issue check.
+    assign first_ready = in_header || word_valid && !word.sop;
+    assign second_ready = !in_header && held == 2'd2 && !spare.sop;
 
     // Take words from the crossing FIFO into two registers, so that its block
     // RAM output never reaches the arbiter
@@ -898,24 +1010,13 @@ module sram_core
     assign raw_ready[s] = held != 2'd2;
     assign word_valid = held != 2'd0;
 
+    // The words are loaded without regard to reset or abort, because an empty
+    // count makes them unused, and that keeps their enables short
     always_ff @(posedge clk) begin
-      if (rst || raw_abort[s]) begin
-        held <= '0;
-      end else begin
-        case ({take, consume})
-          2'b10: begin
-            if (held == 2'd0) word <= raw_data[s];
-            else spare <= raw_data[s];
-            held <= held + 2'd1;
-          end
-          2'b01: begin
-            word <= spare;
-            held <= held - 2'd1;
-          end
-          2'b11: word <= raw_data[s];
-          default: ;
-        endcase
-      end
+      if (consume || take && held == 2'd0) word <= take ? raw_data[s] : spare;
+      if (take && !consume && held == 2'd1) spare <= raw_data[s];
+      if (rst || raw_abort[s]) held <= '0;
+      else held <= held + 2'(take) - 2'(consume);
     end
 
     assign open_request[s] = state == W_OPEN && retry_timer == '0;
@@ -930,40 +1031,29 @@ module sram_core
     // Write header 0, header 1, then every word up to the trailer. A request
     // asks for the next cycle's slot, so it counts the word that the slot of
     // this cycle may take.
+    assign raw_write_request[s] = request_enable && (raw_slot[s] ? second_ready : first_ready);
+
+    assign raw_issue_ok[s] = in_header && writable || in_body && word_valid && !word.sop && writable && !aborted;
+
     always_comb begin
-      raw_write_request[s] = 1'b0;
-      raw_issue_ok[s] = 1'b0;
       raw_write_data[s] = word.data;
       consume = 1'b0;
       case (state)
         W_IDLE: consume = word_valid;
         W_HEADER1: consume = word_valid && !word.sop && !aborted;
-        W_HEAD0: begin
-          raw_write_request[s] = !raw_slot[s] && writable;
-          raw_issue_ok[s] = writable;
-          raw_write_data[s] = header0;
-        end
-        W_HEAD1: begin
-          raw_write_request[s] = !raw_slot[s] && writable;
-          raw_issue_ok[s] = writable;
-          raw_write_data[s] = header1;
-        end
-        W_BODY: begin
-          raw_write_request[s] = writable && !aborted &&
-                                 (raw_slot[s] ? held == 2'd2 && !spare.sop : word_valid && !word.sop);
-          raw_issue_ok[s] = word_valid && !word.sop && writable && !aborted;
-          consume = raw_grant[s];
-        end
+        W_HEAD0: raw_write_data[s] = header0;
+        W_HEAD1: raw_write_data[s] = header1;
         W_DROP: consume = word_valid && !word.sop;
         default: ;
       endcase
+      if (in_body) consume = raw_grant[s];
     end
 
     always_ff @(posedge clk) begin
       stray <= 1'b0;
       timeout <= 1'b0;
       if (rst) begin
-        state <= W_IDLE;
+        enter(W_IDLE);
         head_offset <= '0;
         aborted <= 1'b0;
         retry_timer <= '0;
@@ -981,21 +1071,21 @@ module sram_core
             if (word_valid && !word.sop) stray <= 1'b1;
             if (word_valid && word.sop) begin
               header0 <= word.data;
-              state <= W_HEADER1;
+              enter(W_HEADER1);
             end
           end
 
           W_HEADER1: begin
             if (aborted) begin
-              state <= W_IDLE;
+              enter(W_IDLE);
             end else if (word_valid && word.sop) begin
               stray <= 1'b1;
-              state <= W_IDLE;
+              enter(W_IDLE);
             end else if (word_valid) begin
               header1 <= word.data;
               eop_seen <= word.eop;
               tries <= '0;
-              state <= W_OPEN;
+              enter(W_OPEN);
             end
           end
 
@@ -1007,18 +1097,18 @@ module sram_core
                   length <= '0;
                   truncated <= 1'b0;
                   cut <= 1'b0;
-                  state <= W_HEAD0;
+                  enter(W_HEAD0);
                 end
                 ANSWER_WAIT: begin
                   retry_timer <= 6'(RETRY_CYCLES - 1);
                   tries <= tries + 7'd1;
                   if (tries == 7'(WAIT_TRIES - 1)) begin
                     timeout <= 1'b1;
-                    state <= writer_state_t'(eop_seen ? W_IDLE : W_DROP);
+                    enter(writer_state_t'(eop_seen ? W_IDLE : W_DROP));
                   end
                 end
                 ANSWER_RETRY: ;
-                default: state <= writer_state_t'(eop_seen ? W_IDLE : W_DROP);
+                default: enter(writer_state_t'(eop_seen ? W_IDLE : W_DROP));
               endcase
             end
           end
@@ -1028,15 +1118,15 @@ module sram_core
               truncated <= 1'b1;
               cut <= is_cut;
               after_close_drop <= !eop_seen;
-              state <= W_CLOSE;
+              enter(W_CLOSE);
             end else if (raw_grant[s]) begin
               if (state == W_HEAD0) begin
-                state <= W_HEAD1;
+                enter(W_HEAD1);
               end else if (eop_seen) begin
                 after_close_drop <= 1'b0;
-                state <= W_CLOSE;
+                enter(W_CLOSE);
               end else begin
-                state <= W_BODY;
+                enter(W_BODY);
               end
             end
           end
@@ -1046,31 +1136,31 @@ module sram_core
               truncated <= 1'b1;
               cut <= 1'b1;
               after_close_drop <= 1'b1;
-              state <= W_CLOSE;
+              enter(W_CLOSE);
             end else if (aborted || (word_valid && word.sop)) begin
               truncated <= 1'b1;
               after_close_drop <= 1'b0;
-              state <= W_CLOSE;
+              enter(W_CLOSE);
             end else if (word_valid && !space) begin
               truncated <= 1'b1;
               after_close_drop <= 1'b1;
-              state <= W_CLOSE;
+              enter(W_CLOSE);
             end else if (raw_grant[s] && word.eop) begin
               after_close_drop <= 1'b0;
-              state <= W_CLOSE;
+              enter(W_CLOSE);
             end
           end
 
           W_CLOSE: begin
-            if (answered) state <= writer_state_t'(after_close_drop && !aborted ? W_DROP : W_IDLE);
+            if (answered) enter(writer_state_t'(after_close_drop && !aborted ? W_DROP : W_IDLE));
           end
 
           W_DROP: begin
-            if (aborted || (word_valid && word.sop)) state <= W_IDLE;
-            else if (word_valid && word.eop) state <= W_IDLE;
+            if (aborted || (word_valid && word.sop)) enter(W_IDLE);
+            else if (word_valid && word.eop) enter(W_IDLE);
           end
 
-          default: state <= W_IDLE;
+          default: enter(W_IDLE);
         endcase
       end
     end
@@ -1375,13 +1465,26 @@ module sram_core
   logic [S-1:0] region_low;
   logic [S-1:0] region_clear;
   logic [S-1:0] pending_high;
+  logic [17:0]  raw_free [S];
+  logic [15:0]  segment_free [S];
+
+  // Register the free space, so that the subtraction and the comparison each have a cycle
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < S; s++) begin
+      if (rst) begin
+        raw_free[s] <= 18'(RAW_WORDS);
+        segment_free[s] <= 16'(SEGMENT_WORDS);
+      end else begin
+        raw_free[s] <= 18'(RAW_WORDS) - raw_used_q[s];
+        segment_free[s] <= 16'(SEGMENT_WORDS) - segment_used_q[s];
+      end
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < S; s++) begin
-      region_low[s] = 18'(RAW_WORDS) - raw_used_q[s] < raw_space_busy ||
-                      16'(SEGMENT_WORDS) - segment_used_q[s] < {1'b0, segment_space_busy};
-      region_clear[s] = 18'(RAW_WORDS) - raw_used_q[s] >= raw_space_release &&
-                        16'(SEGMENT_WORDS) - segment_used_q[s] >= {1'b0, segment_space_release};
+      region_low[s] = raw_free[s] < raw_space_busy || segment_free[s] < {1'b0, segment_space_busy};
+      region_clear[s] = raw_free[s] >= raw_space_release && segment_free[s] >= {1'b0, segment_space_release};
       pending_high[s] = sector_up[s] && pending[s] >= 11'(pending_limit);
     end
   end
@@ -1395,12 +1498,36 @@ module sram_core
     end else begin
       above_high <= region_low != '0 || pending_high != '0;
       below_low <= region_clear == '1 && pending_high == '0;
-      ring_above_high <= ring_level >= ring_high;
-      ring_below_low <= ring_level < ring_low;
+      ring_above_high <= ring_level_q >= ring_high;
+      ring_below_low <= ring_level_q < ring_low;
     end
   end
 
   // Registers
+
+  // Decode the address in one cycle and move the data in the next. The bus holds the
+  // address and write data until the access is done.
+  localparam int READ_SOURCES = 31;
+  localparam int SETTINGS = 7;
+
+  function automatic logic [9:0] address_of(input int source);
+    if (source < 13) return 10'(source);
+    if (source < 24) return 10'(source - 13 + 'h010);
+    return 10'(source - 24 + 'h020);
+  endfunction
+
+  logic                    access_valid;
+  logic [READ_SOURCES-1:0] read_select;
+  logic [SETTINGS-1:0]     write_select;
+  logic [31:0]             read_source [READ_SOURCES];
+
+  always_ff @(posedge clk) begin
+    if (rst) access_valid <= 1'b0;
+    else access_valid <= reg_valid;
+    for (int i = 0; i < READ_SOURCES; i++) read_select[i] <= reg_address == address_of(i);
+    for (int i = 0; i < SETTINGS; i++)
+      write_select[i] <= reg_valid && reg_write && reg_address == address_of(24 + i);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1413,50 +1540,53 @@ module sram_core
       ring_low <= 11'd768;
       pending_limit <= 8'd12;
     end else begin
-      reg_done <= reg_valid;
-      if (reg_valid && reg_write) begin
-        case (reg_address)
-          10'h020: raw_space_busy <= reg_write_data[17:0];
-          10'h021: raw_space_release <= reg_write_data[17:0];
-          10'h022: segment_space_busy <= reg_write_data[14:0];
-          10'h023: segment_space_release <= reg_write_data[14:0];
-          10'h024: ring_high <= reg_write_data[10:0];
-          10'h025: ring_low <= reg_write_data[10:0];
-          10'h026: pending_limit <= reg_write_data[7:0];
-          default: ;
-        endcase
-      end
+      reg_done <= access_valid;
+      if (write_select[0]) raw_space_busy <= reg_write_data[17:0];
+      if (write_select[1]) raw_space_release <= reg_write_data[17:0];
+      if (write_select[2]) segment_space_busy <= reg_write_data[14:0];
+      if (write_select[3]) segment_space_release <= reg_write_data[14:0];
+      if (write_select[4]) ring_high <= reg_write_data[10:0];
+      if (write_select[5]) ring_low <= reg_write_data[10:0];
+      if (write_select[6]) pending_limit <= reg_write_data[7:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    reg_read_data <= '0;
-    case (reg_address)
-      10'h000: reg_read_data <= {8'd0, sector_up, ring_below_low, ring_above_high, below_low, above_high,
-                                 5'd0, ring_level};
-      10'h001, 10'h002, 10'h003, 10'h004: reg_read_data <= 32'(raw_used_q[reg_address[1:0] - 2'd1]);
-      10'h005, 10'h006, 10'h007, 10'h008: reg_read_data <= 32'(segment_used_q[reg_address[1:0] - 2'd1]);
-      10'h009, 10'h00A, 10'h00B, 10'h00C: reg_read_data <= 32'(pending[reg_address[1:0] - 2'd1]);
-      10'h010: reg_read_data <= 32'(stored_count);
-      10'h011: reg_read_data <= 32'(readout_count);
-      10'h012: reg_read_data <= 32'(rejected_count);
-      10'h013: reg_read_data <= 32'(expired_count);
-      10'h014: reg_read_data <= 32'(forced_count);
-      10'h015: reg_read_data <= 32'(truncated_count);
-      10'h016: reg_read_data <= 32'(late_count);
-      10'h017: reg_read_data <= 32'(unknown_count);
-      10'h018: reg_read_data <= 32'(segment_drop_count);
-      10'h019: reg_read_data <= 32'(stray_count);
-      10'h01A: reg_read_data <= 32'(timeout_count);
-      10'h020: reg_read_data <= 32'(raw_space_busy);
-      10'h021: reg_read_data <= 32'(raw_space_release);
-      10'h022: reg_read_data <= 32'(segment_space_busy);
-      10'h023: reg_read_data <= 32'(segment_space_release);
-      10'h024: reg_read_data <= 32'(ring_high);
-      10'h025: reg_read_data <= 32'(ring_low);
-      10'h026: reg_read_data <= 32'(pending_limit);
-      default: ;
-    endcase
+  // Read sources in address order: status, raw words, segment words and pending tags of
+  // each sector, the counters, then the settings
+  always_comb begin
+    read_source[0] = {8'd0, sector_up, ring_below_low, ring_above_high, below_low, above_high,
+                      5'd0, ring_level_q};
+    for (int s = 0; s < S; s++) begin
+      read_source[1 + s] = 32'(raw_used_q[s]);
+      read_source[5 + s] = 32'(segment_used_q[s]);
+      read_source[9 + s] = 32'(pending[s]);
+    end
+    read_source[13] = 32'(stored_count);
+    read_source[14] = 32'(readout_count);
+    read_source[15] = 32'(rejected_count);
+    read_source[16] = 32'(expired_count);
+    read_source[17] = 32'(forced_count);
+    read_source[18] = 32'(truncated_count);
+    read_source[19] = 32'(late_count);
+    read_source[20] = 32'(unknown_count);
+    read_source[21] = 32'(segment_drop_count);
+    read_source[22] = 32'(stray_count);
+    read_source[23] = 32'(timeout_count);
+    read_source[24] = 32'(raw_space_busy);
+    read_source[25] = 32'(raw_space_release);
+    read_source[26] = 32'(segment_space_busy);
+    read_source[27] = 32'(segment_space_release);
+    read_source[28] = 32'(ring_high);
+    read_source[29] = 32'(ring_low);
+    read_source[30] = 32'(pending_limit);
+  end
+
+  // Unmapped addresses read as zero
+  always_ff @(posedge clk) begin : read_mux
+    logic [31:0] value;
+    value = '0;
+    for (int i = 0; i < READ_SOURCES; i++) value |= {32{read_select[i]}} & read_source[i];
+    reg_read_data <= value;
   end
 
 endmodule

@@ -63,17 +63,20 @@ module sram_port #(
   // XOR of a rising-edge toggle and its falling-edge copy, which never change
   // together, so it does not glitch.
   logic enable_toggle;
-  logic enable_follow;
 
   always_ff @(posedge clk) begin
     if (rst) enable_toggle <= 1'b0;
     else if (write_pipe[1]) enable_toggle <= !enable_toggle;
   end
 
-  always_ff @(negedge clk) begin
-    if (rst) enable_follow <= 1'b0;
-    else enable_follow <= enable_toggle;
-  end
+  // The falling-edge copy has no reset of its own, because the reset would have only
+  // half a period to reach it. It follows the toggle, which reset clears, and starts at
+  // zero so that a four-state simulation knows it from the first edge.
+  /* verilator lint_off PROCASSINIT */
+  logic enable_follow = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(negedge clk) enable_follow <= enable_toggle;
 
   assign sram_dq_oe = enable_toggle ^ enable_follow;
 

@@ -34,13 +34,27 @@ module sram_raw_input
     else if (write_valid) dropping <= 1'b0;
   end
 
+  logic      fifo_valid;
+  raw_word_t fifo_data;
+  logic      fifo_ready;
+
   cdc_fifo #(.WIDTH($bits(raw_word_t)), .DEPTH_LOG2(RAW_FIFO_LOG2)) fifo (
     .wr_clk(link_clk), .wr_rst(link_rst),
     .wr_valid(write_valid), .wr_data(write_word), .wr_ready(write_ready),
     .wr_abort(write_abort), .wr_level(),
     .rd_clk(clk), .rd_rst(rst),
-    .rd_valid(word_valid), .rd_data(word_data), .rd_ready(word_ready),
+    .rd_valid(fifo_valid), .rd_data(fifo_data), .rd_ready(fifo_ready),
     .rd_abort(word_abort), .rd_level()
   );
+
+  // Register the word next to the block RAM, whose output is slow (4.3 ns), before it
+  // travels to the writer. A flush drops the registered word with the FIFO's own.
+  assign fifo_ready = !word_valid || word_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || word_abort) word_valid <= 1'b0;
+    else if (fifo_ready) word_valid <= fifo_valid;
+    if (fifo_ready && fifo_valid) word_data <= fifo_data;
+  end
 
 endmodule

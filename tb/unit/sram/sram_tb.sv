@@ -129,6 +129,12 @@ module sram_tb;
     if (dut.core.raw_grant != '0 && dut.core.command_address[17:0] >= 18'(sram_pkg::RAW_WORDS))
       outside_raw_area++;
 
+  // The descriptor ring is built without a read-during-write bypass, so a read and a
+  // write must never share a cycle
+  int ring_collisions = 0;
+  always @(posedge clk)
+    if (dut.core.ring_read && dut.core.ring_write) ring_collisions++;
+
   // Both sides driving the data pins at once is contention
   int contention = 0;
   always @(posedge clk_90) if (sram_driving && pad_dq_oe) contention++;
@@ -538,6 +544,7 @@ module sram_tb;
     check(memory.protocol_errors == 0, $sformatf("%0d SRAM protocol errors", memory.protocol_errors));
     check(contention == 0, $sformatf("%0d cycles with both sides driving the data pins", contention));
     check(outside_raw_area == 0, $sformatf("%0d raw words written outside the raw area", outside_raw_area));
+    check(ring_collisions == 0, $sformatf("%0d cycles with a ring read and write together", ring_collisions));
     $display("[%0t] %0d records read out, SRAM %0d writes, %0d reads", $realtime, records_read,
              memory.writes, memory.reads);
   endtask
