@@ -3638,7 +3638,7 @@ its test must catch. ``make model-sram`` runs the order model and
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-Synthesized alone, the unit takes 4,186 LUT4, 1,004 carry cells, 3,964
+Synthesized alone, the unit takes 4,142 LUT4, 1,008 carry cells, 4,054
 flip-flops, 8 LUT RAM cells and 26 block RAMs: 16 for the raw FIFOs, 8 for
 the ring, one each for the record and message FIFOs. That is over its
 estimate of 1,500 LUTs and 8 block RAMs. The raw FIFOs were always counted
@@ -3647,13 +3647,13 @@ separately, and the rest of the LUTs go mainly to the nine cursors, the
 engine and the eleven 16-bit counters.
 
 ``make sram-ooc`` places and routes the unit alone with every clock at
-167 MHz. The system clock reaches 138.8 and 149.9 MHz on seeds 1 and 2,
+167 MHz. The system clock reaches 138.9 and 152.3 MHz on seeds 1 and 2,
 which meets the 125 MHz of the card but misses the 167 MHz target. The link,
-fast-control and pattern clocks meet their own frequency plus a third. The
-worst paths are three quarters routing, from the engine's operation
-register through the execute decisions to a segment head pointer and from
-the raw writers' holding registers through the write requests to the read
-slot of the SRAM arbiter.
+fast-control and pattern clocks meet their own frequency plus a third. No
+system-clock path of the buffer's own logic has more than six LUT levels.
+The worst path on both seeds lies in the crossing FIFO of a raw link, from
+its read pointer through the subtraction and zero test of its fill to the
+clock enables of its block RAMs, and is three quarters routing.
 
 Ethernet MAC
 ------------

@@ -172,8 +172,9 @@ module eth_mac #(
     .clk(system_clk), .d({mdio_i, phy_int_n_i}), .q({mdio_in, phy_int_n})
   );
 
-  // MDIO
+  // MDIO, started a cycle after its command is written
   logic        mdio_start;
+  logic        mdio_go;
   logic        mdio_busy;
   logic [15:0] mdio_read_data;
   logic [26:0] mdio_command;
@@ -181,11 +182,11 @@ module eth_mac #(
   mdio_master #(.HALF_PERIOD(MDC_HALF_PERIOD)) management (
     .clk(system_clk),
     .rst(system_rst),
-    .start(mdio_start),
-    .read(mac_reg_write_data[26]),
-    .phy_address(mac_reg_write_data[25:21]),
-    .register_address(mac_reg_write_data[20:16]),
-    .write_data(mac_reg_write_data[15:0]),
+    .start(mdio_go),
+    .read(mdio_command[26]),
+    .phy_address(mdio_command[25:21]),
+    .register_address(mdio_command[20:16]),
+    .write_data(mdio_command[15:0]),
     .busy(mdio_busy),
     .read_data(mdio_read_data),
     .mdc(mdc_o),
@@ -231,15 +232,18 @@ module eth_mac #(
   logic mac_write;
 
   assign mac_write = mac_reg_valid && mac_reg_write;
-  assign mdio_start = mac_write && mac_reg_address == MAC_MDIO_COMMAND && !mdio_busy && !system_rst;
+  assign mdio_start = mac_write && mac_reg_address == MAC_MDIO_COMMAND && !mdio_busy && !mdio_go &&
+                      !system_rst;
 
   always_ff @(posedge system_clk) begin
     if (system_rst) begin
       mdio_command <= '0;
+      mdio_go <= 1'b0;
       phy_reset_hold <= 1'b0;
       mac_reg_done <= 1'b0;
     end else begin
       mac_reg_done <= mac_reg_valid;
+      mdio_go <= mdio_start;
       if (mdio_start) mdio_command <= mac_reg_write_data[26:0];
       if (mac_write && mac_reg_address == MAC_PHY_CONTROL) phy_reset_hold <= mac_reg_write_data[0];
     end
@@ -250,7 +254,7 @@ module eth_mac #(
         MAC_TX_BYTES:      mac_reg_read_data <= tx_bytes;
         MAC_TX_DROPPED:    mac_reg_read_data <= tx_drops;
         MAC_MDIO_COMMAND:  mac_reg_read_data <= {5'd0, mdio_command};
-        MAC_MDIO_STATUS:   mac_reg_read_data <= {mdio_busy, 15'd0, mdio_read_data};
+        MAC_MDIO_STATUS:   mac_reg_read_data <= {mdio_busy || mdio_go, 15'd0, mdio_read_data};
         MAC_PHY_CONTROL:   mac_reg_read_data <= {30'd0, !phy_reset_n_o, phy_reset_hold};
         MAC_PHY_INTERRUPT: mac_reg_read_data <= {31'd0, !phy_int_n};
         default:           mac_reg_read_data <= '0;

@@ -84,17 +84,28 @@ module eth_mac_tx #(
     end
   end
 
-  // Fill level and count of whole frames waiting. The full flag is taken from the level a cycle
-  // early, one byte short of the end, to keep the level compare out of the write path.
+  // Fill level and count of whole frames waiting
+  // The stores are counted a cycle late, so that the accept decision and the counters' adders
+  // are not one path, and the full flag is taken from the level two bytes short of the end.
+  logic stored;
+  logic stored_last;
+  logic rewound;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      stored <= 1'b0;
+      stored_last <= 1'b0;
+      rewound <= 1'b0;
       used <= '0;
       full <= 1'b0;
       frames_ready <= '0;
     end else begin
-      full <= used >= USED_BITS'(BUFFER_BYTES - 1);
-      used <= used + USED_BITS'(store) - USED_BITS'(consume) - (rewind ? USED_BITS'(TX_MAX_BYTES) : '0);
-      frames_ready <= frames_ready + (ADDRESS_BITS + 1)'(store && tx_last) - (ADDRESS_BITS + 1)'(take_frame);
+      stored <= store;
+      stored_last <= store && tx_last;
+      rewound <= rewind;
+      full <= used >= USED_BITS'(BUFFER_BYTES - 2);
+      used <= used + USED_BITS'(stored) - USED_BITS'(consume) - (rewound ? USED_BITS'(TX_MAX_BYTES) : '0);
+      frames_ready <= frames_ready + (ADDRESS_BITS + 1)'(stored_last) - (ADDRESS_BITS + 1)'(take_frame);
     end
   end
 

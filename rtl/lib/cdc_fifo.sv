@@ -88,7 +88,9 @@ module cdc_fifo #(
   // Write side
   logic [POINTER_BITS-1:0] wr_used;
   assign wr_used = wr_pointer - rd_pointer_at_wr;
-  assign wr_ready = !wr_hold && (wr_used != POINTER_BITS'(DEPTH));
+  // Test full and empty by comparing pointers, which is shallower than the level's subtraction
+  assign wr_ready = !wr_hold &&
+                    (wr_pointer != {!rd_pointer_at_wr[DEPTH_LOG2], rd_pointer_at_wr[DEPTH_LOG2-1:0]});
   assign wr_accept = wr_valid && wr_ready;
   assign wr_level = wr_hold ? '0 : wr_used;
   assign wr_abort = rd_request_at_wr && !rd_request_at_wr_last && !wr_rst;
@@ -114,7 +116,7 @@ module cdc_fifo #(
   // Read side
   logic [POINTER_BITS-1:0] rd_available;
   assign rd_available = wr_pointer_at_rd - rd_pointer;
-  assign rd_fetch = !rd_hold && (rd_available != '0) && (!rd_holding_word || rd_ready);
+  assign rd_fetch = !rd_hold && (wr_pointer_at_rd != rd_pointer) && (!rd_holding_word || rd_ready);
   assign rd_valid = rd_holding_word && !rd_hold;
   assign rd_level = rd_hold ? '0 : rd_available + POINTER_BITS'(rd_holding_word);
   assign rd_abort = wr_request_at_rd && !wr_request_at_rd_last && !rd_rst;

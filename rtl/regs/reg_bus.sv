@@ -54,13 +54,44 @@ module reg_bus
   output logic             pattern_reset
 );
 
-  // Take each request into a register first
-  // The stack's request logic and the block decode below are each a deep cone, and in the
-  // whole card they sit far apart, so the request is registered before it is decoded.
+  // Decode the block
+  logic       bus_card_hit;
+  logic [6:0] bus_far_hit;
+  logic [3:0] bus_sys_hit;
+
+  always_comb begin
+    bus_card_hit = 1'b0;
+    bus_far_hit = '0;
+    bus_sys_hit = '0;
+    if (bus_address[31:16] == 16'd0) begin
+      case (bus_address[15:12])
+        BLOCK_CARD:    bus_card_hit = 1'b1;
+        BLOCK_LINK0:   bus_far_hit[0] = 1'b1;
+        BLOCK_LINK1:   bus_far_hit[1] = 1'b1;
+        BLOCK_LINK2:   bus_far_hit[2] = 1'b1;
+        BLOCK_LINK3:   bus_far_hit[3] = 1'b1;
+        BLOCK_FC:      bus_far_hit[4] = 1'b1;
+        BLOCK_PATTERN: bus_far_hit[5] = 1'b1;
+        BLOCK_PHY_RX:  bus_far_hit[6] = 1'b1;
+        BLOCK_SRAM:    bus_sys_hit[0] = 1'b1;
+        BLOCK_MAC:     bus_sys_hit[1] = 1'b1;
+        BLOCK_STACK:   bus_sys_hit[2] = 1'b1;
+        BLOCK_FLASH:   bus_sys_hit[3] = 1'b1;
+        default: ;
+      endcase
+    end
+  end
+
+  // Take each request and its block into registers first
+  // The stack's request logic and the start of an access below are each a deep cone, and in the
+  // whole card they sit far apart, so the request is registered before it starts.
   logic        request_pending;
-  logic [31:2] request_address;
+  logic [11:2] request_address;
   logic        request_write;
   logic [31:0] request_write_data;
+  logic        card_hit;
+  logic [6:0]  far_hit;
+  logic [3:0]  sys_hit;
   logic        waiting;
 
   assign bus_ready = !rst && !request_pending && !waiting;
@@ -70,39 +101,14 @@ module reg_bus
       request_pending <= 1'b0;
     end else if (bus_valid && bus_ready) begin
       request_pending <= 1'b1;
-      request_address <= bus_address[31:2];
+      request_address <= bus_address[11:2];
       request_write <= bus_write;
       request_write_data <= bus_write_data;
+      card_hit <= bus_card_hit;
+      far_hit <= bus_far_hit;
+      sys_hit <= bus_sys_hit;
     end else begin
       request_pending <= 1'b0;
-    end
-  end
-
-  // Decode the block
-  logic       card_hit;
-  logic [6:0] far_hit;
-  logic [3:0] sys_hit;
-
-  always_comb begin
-    card_hit = 1'b0;
-    far_hit = '0;
-    sys_hit = '0;
-    if (request_address[31:16] == 16'd0) begin
-      case (request_address[15:12])
-        BLOCK_CARD:    card_hit = 1'b1;
-        BLOCK_LINK0:   far_hit[0] = 1'b1;
-        BLOCK_LINK1:   far_hit[1] = 1'b1;
-        BLOCK_LINK2:   far_hit[2] = 1'b1;
-        BLOCK_LINK3:   far_hit[3] = 1'b1;
-        BLOCK_FC:      far_hit[4] = 1'b1;
-        BLOCK_PATTERN: far_hit[5] = 1'b1;
-        BLOCK_PHY_RX:  far_hit[6] = 1'b1;
-        BLOCK_SRAM:    sys_hit[0] = 1'b1;
-        BLOCK_MAC:     sys_hit[1] = 1'b1;
-        BLOCK_STACK:   sys_hit[2] = 1'b1;
-        BLOCK_FLASH:   sys_hit[3] = 1'b1;
-        default: ;
-      endcase
     end
   end
 

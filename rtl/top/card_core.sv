@@ -366,6 +366,10 @@ module card_core
   logic [31:0] ro_data;
   logic        ro_last;
   logic        ro_ready;
+  logic        readout_valid;
+  logic [31:0] readout_data;
+  logic        readout_last;
+  logic        readout_ready;
 
   sram_buffer_top u_sram (
     .link_clk(link_clk), .link_rst(link_rst),
@@ -440,6 +444,13 @@ module card_core
     .out_valid(mac_tx_valid), .out_data(mac_tx_word), .out_ready(mac_tx_ready)
   );
 
+  // Register the readout stream between the SRAM buffer and the stack, whose ends sit far apart
+  stream_slice #(.WIDTH(33)) u_readout_slice (
+    .clk(system_clk), .rst(stack_rst),
+    .in_valid(ro_valid), .in_data({ro_data, ro_last}), .in_ready(ro_ready),
+    .out_valid(readout_valid), .out_data({readout_data, readout_last}), .out_ready(readout_ready)
+  );
+
   // ARP, ICMP, register access and UDP readout
   logic        bus_valid;
   logic        bus_ready;
@@ -462,7 +473,8 @@ module card_core
     .reg_write(block_reg_write[2]), .reg_write_data(block_reg_write_data[2]),
     .reg_done(block_reg_done[2]),
     .reg_read_data(block_reg_read_data[2]),
-    .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_ready(ro_ready)
+    .ro_valid(readout_valid), .ro_data(readout_data), .ro_last(readout_last),
+    .ro_ready(readout_ready)
   );
 
   // Register bus with its bridges and the card block

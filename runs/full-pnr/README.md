@@ -496,3 +496,73 @@ each link receiver held near its bank, now that the fitters take 124 of the
 met on the committed seed and one other is not shown by this run.
 
 ![Placement, seed 1](placement-run9.png)
+
+## Run 10
+
+Run 10 is commit f1dc5ef with the changes of afa3c17 to the reset
+synchronizers and the register bus: every reset synchronizer is kept, the
+register bus registers each request before it decodes it, and each system
+block's register port has a register slice. The per-sector and
+decision-sender synchronizers and the BUSY output of afa3c17 came after it.
+Synthesis gave 50,536 LUT4, 6,421 carry cells, 733 LUT RAM cells, 43,304
+flip-flops, 148 EBRs and 124 multipliers; placement filled 71,614 logic cells
+(85%).
+
+The cause found first in run 9's netlist: Yosys's `opt_merge` had folded every
+reset synchronizer of one source into one, because their flip-flops have the
+same inputs. The SRAM buffer, the MAC, the stack and the register bus shared
+`u_bus_reset`, and the sector chains and the event builder shared
+`u_evb_pattern_reset`, so the copies given in runs 6 and 9 did not exist in
+the netlist. A `keep` attribute on the synchronizer's process now holds them
+apart; the netlist of run 10 has all 17.
+
+| Clock | Required | Seed 2 |
+|---|---|---|
+| pattern_clk | 90.0 MHz | 98.4 MHz |
+| fc_clk_pll | 100.0 MHz | 114.7 MHz |
+| phy_rx_clk | 125.0 MHz | 166.4 MHz |
+| system_clk | 125.0 MHz | 93.6 MHz (fail) |
+| link clocks, worst | 100.0 MHz | 108.1 MHz |
+
+The committed seed finished routing for the first time with the whole card,
+in 46 minutes. Every clock but the system clock is met, the link clocks
+without the receiver's rework. Of the 245 system endpoints over 8 ns, 137 lie
+in the SRAM buffer's core or come from its register slice, where the register
+read multiplexer is nine levels deep:
+
+```
+10.68 ns u_core.g_reg_slice[0].u_slice.out_address_TRELLIS_FF_Q_9 -> u_core.u_sram.core.reg_read_data_TRELLIS_FF_Q/DI
+ 9.78 ns u_core.u_reg_bus.request_address_TRELLIS_FF_Q_24 -> u_core.u_reg_bus.bus_read_data_TRELLIS_FF_Q_8/LSR
+ 9.66 ns u_core.u_sram_reset.cdc_hold_TRELLIS_FF_Q -> stack.builder.all_loaded -> sram.core.queue_pop -> free_pending/LSR
+ 8.52 ns u_core.g_reg_slice[1].u_slice.out_address_TRELLIS_FF_Q_6 -> mac.management.start -> frame/CE
+ 8.23 ns u_core.u_mac.transmitter.full_TRELLIS_FF_Q -> tx_slice -> store -> frames_ready (carry)
+```
+
+The rest are the register bus's block decode after its new request
+register, the readout handshake between the SRAM buffer and the stack (one
+combinational loop through both units), the MDIO start and the MAC's frame
+counter. Fixes taken into the next run: the SRAM buffer's register reads in
+two steps and its shorter engine paths (`runs/sram-ooc/`), comparisons
+instead of subtractions for the crossing FIFO's full and empty tests, the
+block decode registered with the request, a register slice on the readout
+stream, and the MAC's MDIO start and frame counts a cycle later.
+
+The routed-delay and hold check passes on seed 2:
+
+```
+check_routed_delays: Gray pointer bit: 270 endpoints, worst slack 6.365 ns, 0 over their limit
+check_routed_delays: bridge payload: 554 endpoints, worst slack 2.516 ns, 0 over their limit
+check_routed_delays: LUT RAM FIFO data: 84 endpoints, worst slack 7.141 ns, 0 over their limit
+check_routed_delays: bridge settling: 14 payloads, worst margin 3.308 ns, 0 late
+check_routed_delays: setup between PLL phases: 32 register inputs, worst slack 1.733 ns, 0 violations
+check_routed_delays: hold: 112166 register inputs, worst slack 0.359 ns, 0 violations
+check_routed_delays: PASS
+```
+
+Seeds 3 and 4 were stopped during routing to free the machine for the next
+run, and seed 1 was still routing when this record was written. A trial of
+nextpnr's second router (`--router router2`) on seed 2 still had 5,900 to
+9,200 overused wires after 21 iterations and was stopped. It was run beside
+the make target, not through it.
+
+![Placement, seed 2](placement-run10.png)
