@@ -3647,13 +3647,13 @@ separately, and the rest of the LUTs go mainly to the nine cursors, the
 engine and the eleven 16-bit counters.
 
 ``make sram-ooc`` places and routes the unit alone with every clock at
-167 MHz. The system clock reaches 138.9 and 152.3 MHz on seeds 1 and 2,
-which meets the 125 MHz of the card but misses the 167 MHz target. The link,
-fast-control and pattern clocks meet their own frequency plus a third. No
-system-clock path of the buffer's own logic has more than six LUT levels.
-The worst path on both seeds lies in the crossing FIFO of a raw link, from
-its read pointer through the subtraction and zero test of its fill to the
-clock enables of its block RAMs, and is three quarters routing.
+167 MHz. The system clock reaches 160.2 and 157.9 MHz on seeds 1 and 2,
+which meets the 125 MHz of the card but misses the 167 MHz target by 4%. The
+link, fast-control and pattern clocks meet their own frequency plus a third.
+No
+system-clock path of the buffer's own logic has more than six LUT levels,
+and the worst one, from the engine's operation stage through its turn
+logic, is four fifths routing.
 
 Ethernet MAC
 ------------

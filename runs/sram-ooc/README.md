@@ -92,3 +92,30 @@ On all four seeds the worst path now starts in the crossing FIFO of raw link 3 (
 `make sram-lint sram-test sram-planted model-sram` passed on the final sources: 15 unit tests, all 11 planted faults caught, and the six order-model variants as expected. The order rules did not change. A copy that read the ring in its write cycle failed `basic` with "128 cycles with a ring read and write together", so the new check works. The card testbench was built from a copy of afa3c17 with the buffer sources of this work. The 13 tests of `tb-top` pass, and so do `system_reset`, `rejected_freed`, `r15_late_sector`, `r20_link_alignment`, `jumbo_readout`, and `accept_10ms` and `expiry_12ms` with `+max_sim_us=20000`. `r14_r23_burst_backlog` fails as it did before this work, with 29 segment records dropped at the event builder during the burst, none at the SRAM, and tags 36 to 44 read out without them. `make release-xcheck` passes. The full-length rate run (`rates`, 500 events, seed 1) passes with SRAM writes of 177.32 MB/s, reads of 83.74 MB/s, 94.95% bus efficiency and a readout of 23.95 kHz and 84.02 MB/s, the figures of the earlier run. In that copy, `make tb-top` with an absolute `BUILD` folder failed to link, because `mk/tb.mk` puts the working directory in front of the model library, so the build was repeated with the same folder given as a relative path.
 
 The whole card was not placed and routed with these sources, so the whole-card paths named above are not measured again here. No hold figure is reported, because nextpnr-ecp5 reports none, and the crossing paths were not checked against their routed delays.
+
+## Run 30: full and empty tests of the crossing FIFO
+
+The crossing FIFO (`cdc_fifo`) now tests empty by comparing the read pointer
+with the synchronized write pointer, and full by comparing the write pointer
+with the synchronized read pointer with its top bit inverted, instead of
+subtracting the pointers and testing the difference. The result is the same
+on every pointer pair, and the carry chain is gone from the fetch and the
+write enable. `make link-cdc-test` passes with both storage kinds. Run 30 is
+`make sram-ooc` on commit 45c89c8's sources:
+
+```
+ooc_check: clk: 160.21 MHz against 167 MHz, FAILED
+ooc_check: clk: 157.93 MHz against 167 MHz, FAILED
+```
+
+| Run | Change | Seed 1 | Seed 2 |
+|---|---|---|---|
+| 29 | Buffer's own paths at most six levels | 138.9 | 152.3 |
+| 30 | FIFO full and empty by comparison | 160.2 | 157.9 |
+
+The worst system-clock path on seed 1 is now the engine's operation stage
+through the turn logic (`down_turn`), five levels with 4.95 of its 6.24 ns
+in routing, one hop of 2.11 ns across the unit. The link clocks, judged
+against 133 MHz, reach 164.0 MHz at worst (raw link 3, seed 1). The 167 MHz
+target of the system clock is still missed by 4%. Seeds 3 and 4 were not
+run.
