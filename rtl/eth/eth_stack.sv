@@ -52,6 +52,23 @@ module eth_stack #(
   localparam logic [1:0] KIND_ICMP = 2'd2;
   localparam logic [1:0] KIND_REQUEST = 2'd3;
 
+  // Copy the reset next to each part of the stack
+  // A single reset net spans the whole stack and took over 3 ns of route in the card. Every
+  // part takes its reset one cycle late, so the parts still leave reset together.
+  /* verilator lint_off PROCASSINIT */
+  logic local_rst = 1'b1;
+  logic receiver_rst = 1'b1;
+  logic engine_rst = 1'b1;
+  logic builder_rst = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge clk) begin
+    local_rst <= rst;
+    receiver_rst <= rst;
+    engine_rst <= rst;
+    builder_rst <= rst;
+  end
+
   // Register words
   localparam logic [9:0] REG_CARD_MAC_HIGH = 10'h000;
   localparam logic [9:0] REG_CARD_MAC_LOW = 10'h001;
@@ -86,7 +103,7 @@ module eth_stack #(
 
   always_ff @(posedge clk) begin
     tick <= 1'b0;
-    if (rst) begin
+    if (local_rst) begin
       tick_count <= '0;
       quiet_ticks <= '0;
     end else begin
@@ -122,7 +139,7 @@ module eth_stack #(
   logic [COUNTERS-1:0] count;
 
   eth_stack_rx #(.BUFFER_LOG2(BUFFER_LOG2)) receiver (
-    .clk, .rst,
+    .clk, .rst(receiver_rst),
     .rx_valid, .rx_data, .rx_last, .rx_good, .rx_ready,
     .card_mac, .card_ip,
     .frame_valid, .frame_kind, .frame_done,
@@ -149,7 +166,7 @@ module eth_stack #(
   logic [31:0] store_data;
 
   eth_stack_request #(.BUFFER_LOG2(BUFFER_LOG2), .EVICT_TICKS(EVICT_TICKS)) engine (
-    .clk, .rst, .tick, .quiet, .session,
+    .clk, .rst(engine_rst), .tick, .quiet, .session,
     .request_valid(frame_valid && frame_kind == KIND_REQUEST), .request_done,
     .peer_ip, .peer_port, .request_seq, .request_session, .request_count,
     .buffer_address(engine_buffer_address), .buffer_data,
@@ -169,12 +186,67 @@ module eth_stack #(
   logic ctrl_valid;
 
   always_ff @(posedge clk) begin
-    if (rst || ctrl_sent) ctrl_valid <= 1'b0;
+    if (local_rst || ctrl_sent) ctrl_valid <= 1'b0;
     else ctrl_valid <= reply_valid || (frame_valid && (frame_kind == KIND_ARP || frame_kind == KIND_ICMP));
   end
 
+  // Keep up to 1,024 readout words ahead of the builder, because the SRAM buffer cannot read
+  // during a run of raw writes and the builder, sending at the line rate, never makes up a stall
+  localparam int READOUT_LOG2 = 10;
+  localparam int READOUT_DEPTH = 1 << READOUT_LOG2;
+
+  (* ram_style = "block" *) logic [32:0] readout_memory [READOUT_DEPTH];
+  logic [READOUT_LOG2:0] readout_write;
+  logic [READOUT_LOG2:0] readout_read;
+  logic                  readout_space;
+  logic                  readout_open;
+  logic                  readout_fetch;
+  logic                  readout_move;
+  logic                  memory_valid;
+  logic [32:0]           memory_word;
+  logic                  fifo_valid;
+  logic [32:0]           fifo_word;
+  logic                  fifo_ready;
+
+  // Take words while there is room, and a new event only while the readout is enabled
+  assign ro_ready = !local_rst && readout_space && (readout_enable || readout_open);
+
+  // Fetch only when the block RAM output is sure to be free, so that the builder's ready
+  // never reaches the block RAM
+  assign readout_fetch = readout_read != readout_write && (!memory_valid || !fifo_valid);
+  assign readout_move = memory_valid && (!fifo_valid || fifo_ready);
+
+  always_ff @(posedge clk) begin
+    if (ro_valid && ro_ready) readout_memory[readout_write[READOUT_LOG2-1:0]] <= {ro_last, ro_data};
+    if (readout_fetch) memory_word <= readout_memory[readout_read[READOUT_LOG2-1:0]];
+    if (readout_move) fifo_word <= memory_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      readout_write <= '0;
+      readout_read <= '0;
+      readout_space <= 1'b0;
+      readout_open <= 1'b0;
+      memory_valid <= 1'b0;
+      fifo_valid <= 1'b0;
+    end else begin
+      if (ro_valid && ro_ready) begin
+        readout_write <= readout_write + 1'b1;
+        readout_open <= !ro_last;
+      end
+      if (readout_fetch) readout_read <= readout_read + 1'b1;
+
+      // Keep two words spare, because the room flag is a cycle old
+      readout_space <= (READOUT_LOG2 + 1)'(readout_write - readout_read)
+                       < (READOUT_LOG2 + 1)'(READOUT_DEPTH - 2);
+      memory_valid <= readout_fetch || (memory_valid && !readout_move);
+      fifo_valid <= readout_move || (fifo_valid && !fifo_ready);
+    end
+  end
+
   eth_stack_tx #(.BUFFER_LOG2(BUFFER_LOG2)) builder (
-    .clk, .rst, .card_mac, .card_ip,
+    .clk, .rst(builder_rst), .card_mac, .card_ip,
     .ctrl_valid, .ctrl_kind(frame_kind), .ctrl_sent,
     .peer_mac, .peer_ip, .peer_port,
     .icmp_length(ip_length), .icmp_checksum, .icmp_ident,
@@ -182,7 +254,7 @@ module eth_stack #(
     .buffer_address(tx_buffer_address), .buffer_data,
     .store_address, .store_data,
     .readout_enable, .readout_mac, .readout_ip, .readout_port, .fragment_words,
-    .ro_valid, .ro_data, .ro_last, .ro_ready,
+    .ro_valid(fifo_valid), .ro_data(fifo_word[31:0]), .ro_last(fifo_word[32]), .ro_ready(fifo_ready),
     .tx_valid, .tx_data, .tx_last, .tx_ready,
     .count_datagram(count[13]), .count_event(count[14]), .count_mismatch(count[15])
   );
@@ -202,7 +274,7 @@ module eth_stack #(
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < COUNTERS; n++) begin
-      if (rst) counters[n] <= '0;
+      if (local_rst) counters[n] <= '0;
       else if (count[n]) counters[n] <= counters[n] + 1'b1;
     end
   end
@@ -217,7 +289,7 @@ module eth_stack #(
   always_ff @(posedge clk) begin
     counter_read <= counters[reg_address[3:0]];
     reg_done <= 1'b0;
-    if (rst) begin
+    if (local_rst) begin
       reg_pending <= 1'b0;
       card_mac <= {DEFAULT_MAC[47:4], slot_addr};
       card_ip <= {DEFAULT_IP[31:4], slot_addr};

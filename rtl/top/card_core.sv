@@ -431,16 +431,36 @@ module card_core
     .rx_reg_done(far_reg_done[6]), .rx_reg_read_data(far_reg_read_data[6])
   );
 
-  // Register both frame streams between the MAC and the stack, whose ends sit far apart
+  // Register both frame streams twice between the MAC and the stack, whose ends sit far apart,
+  // so that one slice can be placed at each end
+  logic       rx_middle_valid;
+  logic [9:0] rx_middle_word;
+  logic       rx_middle_ready;
+  logic       tx_middle_valid;
+  logic [8:0] tx_middle_word;
+  logic       tx_middle_ready;
+
   stream_slice #(.WIDTH(10)) u_rx_slice (
     .clk(system_clk), .rst(mac_rst),
     .in_valid(mac_rx_valid), .in_data(mac_rx_word), .in_ready(mac_rx_ready),
+    .out_valid(rx_middle_valid), .out_data(rx_middle_word), .out_ready(rx_middle_ready)
+  );
+
+  stream_slice #(.WIDTH(10)) u_rx_stack_slice (
+    .clk(system_clk), .rst(stack_rst),
+    .in_valid(rx_middle_valid), .in_data(rx_middle_word), .in_ready(rx_middle_ready),
     .out_valid(rx_valid), .out_data({rx_data, rx_last, rx_good}), .out_ready(rx_ready)
+  );
+
+  stream_slice #(.WIDTH(9)) u_tx_stack_slice (
+    .clk(system_clk), .rst(stack_rst),
+    .in_valid(tx_valid), .in_data({tx_data, tx_last}), .in_ready(tx_ready),
+    .out_valid(tx_middle_valid), .out_data(tx_middle_word), .out_ready(tx_middle_ready)
   );
 
   stream_slice #(.WIDTH(9)) u_tx_slice (
     .clk(system_clk), .rst(mac_rst),
-    .in_valid(tx_valid), .in_data({tx_data, tx_last}), .in_ready(tx_ready),
+    .in_valid(tx_middle_valid), .in_data(tx_middle_word), .in_ready(tx_middle_ready),
     .out_valid(mac_tx_valid), .out_data(mac_tx_word), .out_ready(mac_tx_ready)
   );
 
