@@ -114,7 +114,9 @@ module cdc_bridge #(
       quiet_cycles <= quiet_cycles + 1'b1;
   end
 
-  assign sys_far_ready = far_up_at_sys && (quiet_cycles != ($clog2(ALIVE_CYCLES+1))'(ALIVE_CYCLES));
+  // Register the ready level to keep the clock watch out of the request decision
+  always_ff @(posedge sys_clk)
+    sys_far_ready <= far_up_at_sys && (quiet_cycles != ($clog2(ALIVE_CYCLES+1))'(ALIVE_CYCLES));
 
   // System side
   logic waiting;

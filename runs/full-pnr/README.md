@@ -516,17 +516,20 @@ same inputs. The SRAM buffer, the MAC, the stack and the register bus shared
 the netlist. A `keep` attribute on the synchronizer's process now holds them
 apart; the netlist of run 10 has all 17.
 
-| Clock | Required | Seed 2 |
-|---|---|---|
-| pattern_clk | 90.0 MHz | 98.4 MHz |
-| fc_clk_pll | 100.0 MHz | 114.7 MHz |
-| phy_rx_clk | 125.0 MHz | 166.4 MHz |
-| system_clk | 125.0 MHz | 93.6 MHz (fail) |
-| link clocks, worst | 100.0 MHz | 108.1 MHz |
+| Clock | Required | Seed 2 | Seed 1 |
+|---|---|---|---|
+| pattern_clk | 90.0 MHz | 98.4 MHz | 97.5 MHz |
+| fc_clk_pll | 100.0 MHz | 114.7 MHz | 121.2 MHz |
+| phy_rx_clk | 125.0 MHz | 166.4 MHz | 158.4 MHz |
+| system_clk | 125.0 MHz | 93.6 MHz (fail) | 103.1 MHz (fail) |
+| link clocks, worst | 100.0 MHz | 108.1 MHz | 113.0 MHz |
 
 The committed seed finished routing for the first time with the whole card,
-in 46 minutes. Every clock but the system clock is met, the link clocks
-without the receiver's rework. Of the 245 system endpoints over 8 ns, 137 lie
+in 46 minutes, and seed 1 in 70 minutes. On both, every clock but the system
+clock is met, the link clocks without the receiver's rework. Seed 1 adds
+one more cause: the clock watch of the fast-control register bridge (its
+counter of quiet cycles) fed the bridge's request decision through seven
+levels (8.16 ns), so the bridge now registers its ready level. Of the 245 system endpoints over 8 ns, 137 lie
 in the SRAM buffer's core or come from its register slice, where the register
 read multiplexer is nine levels deep:
 
@@ -559,8 +562,9 @@ check_routed_delays: hold: 112166 register inputs, worst slack 0.359 ns, 0 viola
 check_routed_delays: PASS
 ```
 
-Seeds 3 and 4 were stopped during routing to free the machine for the next
-run, and seed 1 was still routing when this record was written. A trial of
+The check passes on seed 1 as well (bridge payload worst slack 3.116 ns,
+hold worst slack 0.359 ns). Seeds 3 and 4 were stopped during routing to
+free the machine for the next run. A trial of
 nextpnr's second router (`--router router2`) on seed 2 still had 5,900 to
 9,200 overused wires after 21 iterations and was stopped. It was run beside
 the make target, not through it.
