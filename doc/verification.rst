@@ -785,6 +785,63 @@ What is not covered
   code groups, not with a slipped comma. No test sets the datagram limit,
   brings a fifth host or waits for the eviction of a reply entry.
 
+Line coverage
+~~~~~~~~~~~~~
+
+The release requires the top-level testbench to reach 90% of the RTL's
+lines. You measure it with ``make coverage``, which is not part of CI. The
+target verilates a second card with ``--coverage-line`` into
+``build/coverage/obj``, so the normal build is left alone, and runs the 33
+runs of ``make tb-top-full`` with their plusargs, four at a time. Each run
+writes its own coverage file, named by ``+verilator+coverage+file+``. The
+main loop writes it when the test ends, passed or failed, so only a run that
+crashes or is stopped at its time limit (``COVERAGE_TIMEOUT``, 2,700 s)
+leaves none. ``verilator_coverage`` merges the files into
+``build/coverage/merged.info`` and annotates the sources into
+``build/coverage/annotated``, where every line that no run reached is marked
+``%000000``.
+
+``scripts/coverage_report.py`` counts the lines of every file under ``rtl/``
+and prints a table per file and per unit folder, the ten lowest files and
+the total into ``build/coverage/summary.txt``. The testbench, the primitive
+models of ``tb/prim`` and the pin models of ``tb/models`` are left out.
+Verilator counts the lines of procedural blocks and of the conditional
+operators in assignments. Packages, the files that only instantiate and
+wire (``card_top``, ``card_io``, ``evb_top``, ``sector_pattern`` and
+``link_rx_fifo``) and the unused ``dec_8b10b`` therefore hold no line and
+are listed apart. The I/O ring is not in the testbench. Note that the body
+of a function that Verilator evaluates at elaboration, such as the table
+builders of ``link_decoder`` and ``pattern_engine``, is never reached at run
+time and counts as missed. A line counts as reached when any of its points
+was hit, so a one-line ``if`` counts even when its condition never held.
+
+The target fails when a run fails or leaves no coverage file, or when the
+total is under 90% (``COVERAGE_MIN``). It prints the report of the finished
+runs in every case. The figures are kept in ``runs/coverage/README.md``.
+
+``make coverage-report-test`` runs in CI and gives the script the
+hand-written files of ``tests/cases/coverage``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Input
+     - Expected result
+   * - ``good.info``
+     - Passes at exactly 90.0% (9 of 10 lines), with a testbench file left
+       out and two records of one file added together
+   * - ``under_minimum.info``
+     - Fails at 85.0%
+   * - ``empty.info``
+     - Fails, because it holds no record
+   * - ``unparsed_line.info``
+     - Fails at line 7, a line record without its hit count
+   * - ``no_rtl_file.info``
+     - Fails, because it names only ``tb/prim`` and ``tb/models`` files
+   * - ``missing.info``
+     - Fails, because the file does not exist
+
 Unit testbenches of the pattern engine and the fitter
 -----------------------------------------------------
 

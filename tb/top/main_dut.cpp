@@ -7,6 +7,9 @@
 #include "Vtb_top__Dpi.h"
 #include "harness.hpp"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 namespace {
 
@@ -78,5 +81,11 @@ int main(int argc, char** argv) {
   harness = &bench;
   bool passed = bench.run(test);
   harness = nullptr;
+
+  // Write coverage whether or not the test passed
+#if VM_COVERAGE
+  context->coveragep()->write();
+  std::printf("coverage written to %s\n", context->coverageFilename().c_str());
+#endif
   return passed ? 0 : 1;
 }
