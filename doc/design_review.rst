@@ -175,9 +175,8 @@ Findings
        buffer counts triggered tags whose raw data is not yet stored and
        asserts BUSY at 12. A full raw FIFO drops until the next header and
        flags the record as truncated.
-     - Top-level test ``r14_r23_burst_backlog``: no raw word lost (35,652
-       words compared), but the test fails because segment records are
-       dropped in the burst (see the README's known issues); SRAM-buffer
+     - Top-level test ``r14_r23_burst_backlog``: no raw word lost, no
+       segment record dropped, every event read out bit for bit; SRAM-buffer
        unit test ``burst``.
    * - R15
      - A late sector's segments arrive after its event was accepted, read
@@ -274,8 +273,8 @@ Findings
      - Medium
      - Raw FIFO writes have strict priority at the SRAM, and the readout
        uses the cycles left over.
-     - Top-level test ``r14_r23_burst_backlog`` (fails on dropped segment
-       records, no raw word lost); SRAM-buffer unit test ``burst``.
+     - Top-level test ``r14_r23_burst_backlog`` (no raw word lost, every
+       event read out bit for bit); SRAM-buffer unit test ``burst``.
    * - R24
      - A Gray pointer bit bounded by one period of the receiving clock can
        still be sampled with the wrong neighbour when the writer is faster,

@@ -124,7 +124,7 @@ the hit-map builder drops it.
 Hit FIFO word
 ~~~~~~~~~~~~~
 
-The 1,024-word hit FIFO carries 34-bit words from the link domain to the
+The 2,048-word hit FIFO carries 34-bit words from the link domain to the
 pattern domain.
 
 ==========  ============  ==============================================
@@ -330,7 +330,7 @@ Sector link receiver
 ~~~~~~~~~~~~~~~~~~~~
 
 The receiver is ``link_rx`` (link domain only). ``link_rx_fifo`` wraps it
-together with its 1,024-word hit FIFO, a ``cdc_fifo`` of 34 bits, and is the
+together with its 2,048-word hit FIFO, a ``cdc_fifo`` of 34 bits, and is the
 module that you instantiate once per sector.
 
 Ports of ``link_rx_fifo``
@@ -598,17 +598,17 @@ DELAYF step                    About 25 ps, 128 taps (about 3.2 ns)
 Resources
 ^^^^^^^^^
 
-The receiver uses three EBRs, one more than its budget of two:
+The receiver uses five EBRs, three more than its budget of two:
 
 =========================  ===========================  ====
 Memory                     Size                         EBRs
 =========================  ===========================  ====
-Hit FIFO                   1,024 x 34                   2
+Hit FIFO                   2,048 x 34                   4
 Decoding table             1,024 x 18, two read ports   1
 =========================  ===========================  ====
 
-The four receivers therefore take 12 EBRs instead of 8, and the card's plan
-grows from 152 to 156 of the 208 EBRs (75 %). The table replaces the four lane
+The four receivers therefore take 20 EBRs instead of 8 (see "Derived sizes"
+for the depth of the hit FIFO). The table replaces the four lane
 decoders, which took about 190 LUT positions each. The receiver alone
 (``make link-ooc``) packs into 1,307 LUT positions, counting each carry cell
 as two LUTs and each LUT RAM cell as six (929 LUT4, 141 CCU2C, 16 DPR16X4),
@@ -771,7 +771,7 @@ Crossing FIFO
 
 ``cdc_fifo #(WIDTH, DEPTH_LOG2)`` has Gray-coded pointers and a
 first-word-fall-through read port. Depths up to 32 are stored in LUT RAM and
-deeper ones in block RAM, so the 1,024 x 34 hit FIFO takes two EBRs. The
+deeper ones in block RAM, so the 2,048 x 34 hit FIFO takes four EBRs. The
 output register adds one word, so the FIFO holds ``2^DEPTH_LOG2 + 1`` words.
 
 The levels are pessimistic: ``wr_level`` counts words that the read side has
@@ -2592,7 +2592,7 @@ Hit rate per sector                  200 hits x 50 kHz                          
 Pattern cycles per event             90 MHz / 50 kHz                             1,800
 Seeds per average event              2 pivot layers x 200 / 12 hits              about 34
 Engine cycles per average event      34 seeds x 8 cycles plus 35                 about 307
-Longest sub-event in the hit FIFO    600 hits + header + END                     603 of 1,024
+Longest sub-event in the hit FIFO    600 hits + header + END                     603 of 2,048
 Decision message                     8 symbols x 10 bits / 200 Mb/s              0.4 us
 Trigger message                      5 symbols x 10 bits / 100 Mb/s              0.5 us
 Tags waiting for a decision          96 us / 0.5 us minimum spacing              192 of 256
@@ -2628,6 +2628,14 @@ BUSY is asserted when that count reaches 12. With an assumed reaction time of
 the central trigger of 2 us (4 further triggers), 16 events of headroom are
 used at most. A full raw FIFO still never stalls a link: the words are
 dropped until the next header and the record is flagged as truncated.
+
+The hit FIFO also takes up the difference between the link and the pattern
+path during a burst. The fitter needs about 267 cycles per candidate, and a
+200-hit sub-event lasts 457 pattern cycles on the link, so a sector whose
+events bring more than 1.7 candidates falls behind. Each link receiver
+therefore holds a hit FIFO of 2,048 words (four EBRs). In the 20-trigger
+burst of ``r14_r23_burst_backlog`` sector 1 fills it to 1,062 words, which
+overflowed the earlier 1,024-word FIFO.
 
 Contradictions in the requirements
 ----------------------------------
@@ -2687,9 +2695,27 @@ for every result that the event builder posts to the decision sender, late
 ones included. When the 16-record buffer is full, a segment record is
 dropped and counted. A result record is dropped only when the buffer stays
 full, and the SRAM buffer then closes that sector by the 1 ms rule. The
-crossing FIFO toward the system domain holds 512 words of ``record_word_t``,
-whose ``first`` bit marks word 0 of a record, so that the system side can
-resynchronize after an abort.
+crossing FIFO toward the system domain holds 2,048 words of
+``record_word_t``, whose ``first`` bit marks word 0 of a record, so that the
+system side can resynchronize after an abort.
+
+The records wait in this FIFO while raw writes take every SRAM cycle, which
+they do through a trigger burst, because the four links then deliver 160 M
+words/s against the 125 M words/s of the SRAM. The FIFO is sized for a burst
+of 20 triggers at the 0.5 us minimum spacing:
+
+=====================================  ======================================  ==================
+Figure                                 Arithmetic                              Value
+=====================================  ======================================  ==================
+SRAM cycles all taken by raw writes    20 x 4 x 203 words / 125 M words/s      130 us
+Records of the burst                   20 x 4 x (1 result + 2 segments)        240 records,
+                                                                               960 words
+Records held                           2,048 / 4 in the FIFO, 16 in the        528
+                                       event builder
+=====================================  ======================================  ==================
+
+The burst of ``r14_r23_burst_backlog`` (1.6 segments per sector event) fills
+the FIFO to 798 words at most, and no segment record is dropped.
 
 Fast-control messages
 ~~~~~~~~~~~~~~~~~~~~~
@@ -3360,9 +3386,14 @@ therefore never slows the draining of the raw FIFOs. The owner of each cycle
 is chosen one cycle ahead from registered requests, and a chosen owner that
 can no longer issue leaves the cycle empty. A single sector therefore
 writes at most two words in three cycles, and several sectors together fill
-every cycle. Under a sustained raw load above 125 M words/s the readout and
-the segment writes wait, and with the segments the results behind them in
-the record FIFO, so the events close by the 1 ms rule.
+every cycle. While the raw load is above 125 M words/s, as in a trigger
+burst, the segment writes and the readout get no cycle. The segment records,
+and the results behind them, collect in the record FIFO (see "Segment
+stream"), and the Ethernet unit sends from its readout FIFO (see "Readout"
+in "Ethernet and register access"). A raw load above 125 M words/s that
+lasts longer than these FIFOs cover makes the event builder drop segment
+records and count them, and holds the readout, whose events then wait in
+the SRAM.
 
 Descriptor ring
 ~~~~~~~~~~~~~~~
@@ -3639,8 +3670,9 @@ Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 Synthesized alone, the unit takes 4,142 LUT4, 1,008 carry cells, 4,054
-flip-flops, 8 LUT RAM cells and 26 block RAMs: 16 for the raw FIFOs, 8 for
-the ring, one each for the record and message FIFOs. That is over its
+flip-flops, 8 LUT RAM cells and 29 block RAMs: 16 for the raw FIFOs, 8 for
+the ring, 4 for the record FIFO and one for the message FIFO. The LUT and
+flip-flop figures were taken with the 512-word record FIFO of one block RAM. That is over its
 estimate of 1,500 LUTs and 8 block RAMs. The raw FIFOs were always counted
 separately, and the rest of the LUTs go mainly to the nine cursors, the
 19-bit area pointers with their comparators, the pipeline registers of the
@@ -4124,9 +4156,11 @@ Readout
 
 Readout is off after a reset. You enable it with bit 0 of the readout
 control register once the destination MAC address, IPv4 address and port
-are written. While it is off, ``ro_ready`` stays low and the events wait in
-the SRAM buffer, whose own expiry rules apply. An event in progress is
-finished when readout is switched off.
+are written. While it is off, the stack takes no new event from the readout
+stream, and the events wait in the SRAM buffer, whose own expiry rules
+apply. An event in progress is finished when readout is switched off, and an
+event that is already in the readout FIFO waits there until readout is
+enabled again.
 
 The stack takes the first two words of an event to learn its length (bits
 15:0 of word 1, in words with the header), splits the event into fragments
@@ -4153,15 +4187,31 @@ Event rate at most                 1 / 27.1 us and 1 / 28.4 us              36.9
 Line load at 25 kHz                25 kHz x 27.1 us                         68%
 =================================  =======================================  ==============
 
-The builder fetches each word while the previous one is sent and adds no
-idle cycle inside a frame, so the line and not the stack sets the rate.
+The readout stream enters a FIFO of 1,024 words in front of the frame
+builder. The SRAM buffer reads only in the cycles that raw writes leave free,
+and while the four links deliver their sub-events together the raw writes
+take every cycle for about 6.5 us per trigger. The builder sends at the line
+rate and takes one word in four cycles, so a word that is missing costs line
+time that is never made up. The FIFO holds 33 us of words for the builder,
+which covers the write runs of five triggers that come close together. The
+builder fetches each word while the previous one is sent and adds no idle
+cycle inside a frame, so the line and not the stack sets the rate.
+
+=================================  =======================================  ==============
+Figure                             Arithmetic                               Value
+=================================  =======================================  ==============
+Raw write run per trigger          4 x 203 words / 125 M words/s            6.5 us
+Words sent during one run          6.5 us x 125 MB/s / 4 bytes              203 words
+Time covered by the FIFO           1,024 words x 4 cycles x 8 ns            33 us
+=================================  =======================================  ==============
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-Synthesized alone (``make eth-stack-synth``), the stack takes 3,252 LUT4,
-758 carry cells, 3,218 flip-flops, 19 LUT RAM cells and 2 EBRs (the frame
-buffer and the reply store of 4 x 64 words). The plan gives 3,000 LUTs and
+Synthesized alone (``make eth-stack-synth``), the stack takes 3,293 LUT4,
+781 carry cells, 3,359 flip-flops, 19 LUT RAM cells and 4 EBRs (the frame
+buffer, the reply store of 4 x 64 words and the readout FIFO of 1,024 x 33
+bits). The plan gives 3,000 LUTs and
 8 EBRs to the MAC and the stack together, so the LUT budget is exceeded
 before the MAC is counted. The sixteen 32-bit counters alone take 512
 flip-flops and 256 carry cells.

@@ -42,7 +42,7 @@ TB_RTL := $(filter-out rtl/io_ring/%,$(TB_RTL))
 TB_PRIMITIVES := $(filter-out tb/prim/card_io_tb.sv,$(sort $(wildcard tb/prim/*.sv)))
 TB_MODELS := tb/models/sram_model.sv tb/models/spi_flash_model.sv
 
-# Rate run at 50 kHz, outside CI, then a short run that must fail because it asks for 50% more
+# Rate runs at 50 kHz on seeds 1 and 2, outside CI, then a short run that must fail because it asks for 50% more
 # than the stated rates
 TB_RATE_EVENTS ?= 500
 TB_RATE_TIMEOUT ?= 3600
@@ -84,7 +84,8 @@ tb-top-planted: tb-top-build
 
 tb-top-rates: tb-top-build
 	@tb/top/run_tests.sh $(TB_CARD) PASS $(TB_RATE_TIMEOUT) \
-	  rates:+events=$(TB_RATE_EVENTS),+max_sim_us=$(TB_RATE_SIM_US)
+	  rates:+events=$(TB_RATE_EVENTS),+max_sim_us=$(TB_RATE_SIM_US) \
+	  rates:+events=$(TB_RATE_EVENTS),+max_sim_us=$(TB_RATE_SIM_US),+seed=2
 	@tb/top/run_tests.sh $(TB_CARD) FAIL $(TB_TIMEOUT) rates:+events=40,+rate_margin_percent=-50
 
 TESTS += tb-loop tb-loop-planted tb-top

@@ -40,16 +40,16 @@ module link_rx_fifo #(
   logic [33:0] write_data;
   logic        write_ready;
   logic        write_abort;
-  logic [10:0] write_level;
+  logic [11:0] write_level;
 
   // The read-side level is not needed by the hit-map builder.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [10:0] read_level;
+  logic [11:0] read_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
   link_rx #(
     .TAP_STEP(TAP_STEP), .POSITIONS(POSITIONS), .SETTLE_CYCLES(SETTLE_CYCLES),
-    .WINDOW_CYCLES(WINDOW_CYCLES), .LOCK_TIMEOUT(LOCK_TIMEOUT), .FIFO_DEPTH(1024), .DELAY_UP(DELAY_UP)
+    .WINDOW_CYCLES(WINDOW_CYCLES), .LOCK_TIMEOUT(LOCK_TIMEOUT), .FIFO_DEPTH(2048), .DELAY_UP(DELAY_UP)
   ) receiver (
     .clk(link_clk), .rst(link_rst),
     .lane_q(lane_q), .delay_loadn(delay_loadn), .delay_move(delay_move),
@@ -61,7 +61,7 @@ module link_rx_fifo #(
     .structure_error_count(structure_error_count), .misplaced_comma_count(misplaced_comma_count)
   );
 
-  cdc_fifo #(.WIDTH(34), .DEPTH_LOG2(10)) hit_fifo (
+  cdc_fifo #(.WIDTH(34), .DEPTH_LOG2(11)) hit_fifo (
     .wr_clk(link_clk), .wr_rst(link_rst),
     .wr_valid(write_valid), .wr_data(write_data), .wr_ready(write_ready),
     .wr_abort(write_abort), .wr_level(write_level),

@@ -34,7 +34,9 @@ package sys_pkg;
     logic [31:0] data;
   } record_word_t;
 
-  localparam int RECORD_FIFO_LOG2 = 9;
+  // Hold every record of a 20-trigger burst, because they wait while raw writes take every
+  // SRAM cycle
+  localparam int RECORD_FIFO_LOG2 = 11;
 
   // Fast-control message, fast-control domain to system domain
   typedef struct packed {

@@ -700,11 +700,11 @@ module tb_link_rx;
     wait_drained(40000);
     $display("oversized sub-event checked");
 
-    // Full FIFO: stop the reader across two sub-events of 600 hits
+    // Full FIFO: stop the reader across four sub-events of 600 hits
     hit_ready = 1'b0;
     loose_hits = 1'b1;
     flags = '0;
-    queue_subevent(600, 600, 1'b1, 1'b0, flags, next_tag++);
+    repeat (3) queue_subevent(600, 600, 1'b1, 1'b0, flags, next_tag++);
     flags.overflow = 1'b1;
     queue_subevent(600, 600, 1'b1, 1'b0, flags, next_tag++);
     while (send_queue.size() > 0) @(posedge link_clk);
