@@ -2886,14 +2886,15 @@ came this many system cycles after the request was taken:
 Block                                          Cycles
 =============================================  ======
 0, card                                        4
-7, a system block that answers with reg_valid  3
-11, flash updater, one cycle late              4
-1 (link 0), 5 (fast control), both at 100 MHz  11
+7, a system block that answers with reg_valid  4
+11, flash updater, one cycle late              5
+1 (link 0), 5 (fast control), both at 100 MHz  10 to 11
 6, pattern at 90 MHz                           11
 10, PHY receive at 125 MHz                     12
 =============================================  ======
 
-In the card, each system block (7, 8, 9 and 11) sits behind a register slice
+The answers of the system blocks are registered once in ``reg_bus``. In the
+card, each system block (7, 8, 9 and 11) also sits behind a register slice
 (``reg_slice``) that registers the access toward the block and the answer
 back, so those blocks answer two cycles later than in ``regs-test``.
 

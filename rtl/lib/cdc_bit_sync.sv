@@ -12,7 +12,9 @@ module cdc_bit_sync #(
   (* keep *) logic [WIDTH-1:0] cdc_meta;
   (* keep *) logic [WIDTH-1:0] cdc_hold;
 
-  always_ff @(posedge clk) begin
+  // Keep the flops as well, because synthesis otherwise merges the synchronizers of one source
+  // in different units into one, which is then placed far from some of its loads.
+  (* keep *) always_ff @(posedge clk) begin
     cdc_meta <= d;
     cdc_hold <= cdc_meta;
   end

@@ -139,14 +139,24 @@ module reg_bus
   logic        local_done;
   logic [31:0] local_read_data;
 
+  // Register the system blocks' answers, which come from slices next to blocks across the die
+  logic [3:0]       sys_done_held;
+  logic [3:0][31:0] sys_data_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) sys_done_held <= '0;
+    else sys_done_held <= sys_reg_done;
+    sys_data_held <= sys_reg_read_data;
+  end
+
   // Pick the answer of the block in use
   always_comb begin
     local_done = card_selected && card_done;
     local_read_data = card_read_data;
     for (int index = 0; index < 4; index++) begin
-      if (sys_selected[index] && sys_reg_done[index]) begin
+      if (sys_selected[index] && sys_done_held[index]) begin
         local_done = 1'b1;
-        local_read_data = sys_reg_read_data[index];
+        local_read_data = sys_data_held[index];
       end
     end
   end

@@ -1287,8 +1287,11 @@ module sram_core
   logic [15:0]        event_words;
   logic [4:0]         queue_used;
   logic [4:0]         in_flight;
+  logic               header_push;
   logic               queue_push;
   logic [31:0]        queue_push_data;
+  logic               queue_write_valid;
+  logic [31:0]        queue_write_data;
   logic               queue_pop;
   logic [31:0]        queue [16];
   logic [3:0]         queue_write;
@@ -1338,7 +1341,8 @@ module sram_core
   assign read_address = readout_state == O_RAW ? {read_sector, read_offset[17:0]}
                                                : {read_sector, SEGMENT_AREA, segment_offset};
 
-  assign queue_push = readout_state == O_HEADER && room || read_valid;
+  assign header_push = readout_state == O_HEADER && room;
+  assign queue_push = header_push || read_valid;
   assign queue_push_data = read_valid ? read_data : header_data;
   assign ro_valid = queue_used != '0 && !rst;
   assign ro_data = queue[queue_read];
@@ -1347,8 +1351,13 @@ module sram_core
   assign readout_busy = readout_state != O_IDLE || readout_start || free_pending;
   assign readout_finished = queue_pop && ro_last;
 
+  // Write each word into the queue a cycle after it arrives, so that the header multiplexer and
+  // the read data do not reach the LUT RAM's write port directly. A word counts as in flight
+  // until it is written.
   always_ff @(posedge clk) begin
-    if (queue_push) queue[queue_write] <= queue_push_data;
+    queue_write_valid <= queue_push && !rst;
+    queue_write_data <= queue_push_data;
+    if (queue_write_valid) queue[queue_write] <= queue_write_data;
   end
 
   always_ff @(posedge clk) begin
@@ -1360,9 +1369,9 @@ module sram_core
       in_flight <= '0;
       words_left <= '0;
     end else begin
-      queue_used <= queue_used + 5'(queue_push) - 5'(queue_pop);
-      in_flight <= in_flight + 5'(read_grant) - 5'(read_valid);
-      if (queue_push) queue_write <= queue_write + 4'd1;
+      queue_used <= queue_used + 5'(queue_write_valid) - 5'(queue_pop);
+      in_flight <= in_flight + 5'(read_grant) + 5'(header_push) - 5'(queue_write_valid);
+      if (queue_write_valid) queue_write <= queue_write + 4'd1;
       if (queue_pop) begin
         queue_read <= queue_read + 4'd1;
         words_left <= words_left - 16'd1;
