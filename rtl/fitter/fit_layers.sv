@@ -110,13 +110,24 @@ module fit_layers
 
   // Count layers in a register of their own, because the slot arithmetic
   // sat on the path to the multiplier operands
+  // The drift time of the counted layer and of the seed layer are registered with the count,
+  // so that the drift table's address is one multiplexer behind registers. The candidate's
+  // inputs are stable from the cycle before pass 1 starts.
+  logic [9:0] count_drift;
+  logic [9:0] seed_drift;
+
   always_ff @(posedge clk) begin
+    seed_drift <= pivot ? drift[card_pkg::PIVOT_LAYER1] : drift[card_pkg::PIVOT_LAYER0];
     if (state != PASS1) begin
       p1_seed_slot <= 1'b1;
       p1_count <= '0;
+      count_drift <= drift[0];
     end else if (issuing) begin
       p1_seed_slot <= 1'b0;
-      if (slot[0] && slot != 5'd1) p1_count <= p1_count + 1'b1;
+      if (slot[0] && slot != 5'd1) begin
+        p1_count <= p1_count + 1'b1;
+        count_drift <= (p1_count == 4'(LAYERS - 1)) ? '0 : drift[p1_count + 1'b1];
+      end
     end
   end
 
@@ -187,7 +198,7 @@ module fit_layers
 
   initial for (int i = 0; i < 1024; i++) drift_rom[i] = DRIFT_TABLE[18*i +: 18];
 
-  always_ff @(posedge clk) drift_word <= drift_rom[drift[p1_layer]];
+  always_ff @(posedge clk) drift_word <= drift_rom[p1_seed_slot ? seed_drift : count_drift];
 
   assign operand_address = state == SWEEP ? {2'b10, slot[3:0]} : {1'b0, a1_layer, a1_phase};
 
