@@ -28,10 +28,11 @@ module cdc_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Take each binary bit as the parity of the Gray bits above it, which synthesis builds as a
+  // shallow tree per bit instead of one chain through every bit
   function automatic logic [POINTER_BITS-1:0] from_gray(input logic [POINTER_BITS-1:0] value);
     logic [POINTER_BITS-1:0] result;
-    result[POINTER_BITS-1] = value[POINTER_BITS-1];
-    for (int i = POINTER_BITS - 2; i >= 0; i--) result[i] = result[i + 1] ^ value[i];
+    for (int i = 0; i < POINTER_BITS; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 
