@@ -61,3 +61,23 @@ rates: FAIL triggers 49.995090 kHz, required 75.000000 (and 5 more)
 ## Not checked
 
 Seeds 1 and 2 were run at full length with and without the bursts, with link offsets within ±100 ppm and no drift. The SRAM bus was loaded to about half its cycles, so the 350 MB/s of the plan was not demonstrated. The efficiency counts gaps of one or two idle cycles between commands as overhead and longer gaps as idle, which is an estimate from the pins and not the arbiter's own view. The BUSY levels of the SRAM fill and the ring were not reached. On the build with these changes `make tb-top` passed its 13 tests (4 min 2 s with the build), and every run of `make tb-top-planted` failed as it must (9 of 9).
+
+## Rerun at 67e3558
+
+`make tb-top-rates` now runs the same stimulus on seeds 1 and 2. On commit
+67e3558, with the stack's readout FIFO and the deeper record and hit FIFOs,
+both passed, and the planted run failed as it must:
+
+| Figure | Required | Seed 1 | Seed 2 |
+|---|---|---|---|
+| Decisions | 47.5 kHz | 49.99 kHz | 50.01 kHz |
+| Longest decision | 100 µs | 49.14 µs | 48.04 µs |
+| SRAM writes | 152 MB/s | 177.31 MB/s | 177.47 MB/s |
+| SRAM reads | 76 MB/s | 86.72 MB/s | 87.05 MB/s |
+| SRAM bus efficiency | 70% | 95.32% | 95.46% |
+| Readout events | 23.75 kHz | 24.95 kHz | 24.85 kHz |
+| Readout data | 76 MB/s | 87.64 MB/s | 87.29 MB/s |
+| Wall time | | 284 s | 311 s |
+
+No raw record was truncated and no segment record was dropped. The cause of
+the earlier seed-2 miss and its fix are in `burst-and-readout.md`.
