@@ -67,6 +67,22 @@ module sram_buffer_top
 
   localparam int S = NUM_SECTORS;
 
+  // Copy the reset next to each part of the buffer
+  // One reset net spanned the raw inputs, the core and the SRAM port and took almost 4 ns of
+  // route in the card. Every part takes its reset one cycle late, so they still leave reset
+  // together.
+  /* verilator lint_off PROCASSINIT */
+  logic         core_rst = 1'b1;
+  logic [S-1:0] raw_rst = '1;
+  logic         port_rst = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge clk) begin
+    core_rst <= rst;
+    raw_rst <= {S{rst}};
+    port_rst <= rst;
+  end
+
   // Raw FIFOs, link to system
   logic [S-1:0]      raw_word_valid;
   raw_word_t [S-1:0] raw_word;
@@ -77,7 +93,7 @@ module sram_buffer_top
     sram_raw_input raw_input (
       .link_clk(link_clk[s]), .link_rst(link_rst[s]),
       .raw_valid(raw_valid[s]), .raw_sop(raw_sop[s]), .raw_eop(raw_eop[s]), .raw_data(raw_data[s]),
-      .clk(clk), .rst(rst),
+      .clk(clk), .rst(raw_rst[s]),
       .word_valid(raw_word_valid[s]), .word_data(raw_word[s]), .word_ready(raw_word_ready[s]),
       .word_abort(raw_word_abort[s])
     );
@@ -132,7 +148,7 @@ module sram_buffer_top
     .wr_clk(pattern_clk), .wr_rst(pattern_rst),
     .wr_valid(record_write_valid), .wr_data(record_write_word), .wr_ready(record_write_ready),
     .wr_abort(record_write_abort), .wr_level(),
-    .rd_clk(clk), .rd_rst(rst),
+    .rd_clk(clk), .rd_rst(core_rst),
     .rd_valid(record_valid), .rd_data(record_word), .rd_ready(record_ready),
     .rd_abort(record_abort), .rd_level()
   );
@@ -146,7 +162,7 @@ module sram_buffer_top
     .wr_clk(fc_clk), .wr_rst(fc_rst),
     .wr_valid(message_valid), .wr_data(message), .wr_ready(),
     .wr_abort(), .wr_level(),
-    .rd_clk(clk), .rd_rst(rst),
+    .rd_clk(clk), .rd_rst(core_rst),
     .rd_valid(message_out_valid), .rd_data(message_out), .rd_ready(message_out_ready),
     .rd_abort(), .rd_level()
   );
@@ -159,10 +175,26 @@ module sram_buffer_top
   logic        read_valid;
   logic [31:0] read_data;
 
+  // Register the register port with the core's reset copy, so that an access in the first
+  // cycle after the reset reaches the core in its first cycle out of reset
+  logic        core_reg_valid;
+  logic [9:0]  core_reg_address;
+  logic        core_reg_write;
+  logic [31:0] core_reg_write_data;
+
+  always_ff @(posedge clk) begin
+    core_reg_valid <= reg_valid && !rst;
+    if (reg_valid) begin
+      core_reg_address <= reg_address;
+      core_reg_write <= reg_write;
+      core_reg_write_data <= reg_write_data;
+    end
+  end
+
   sram_core #(
     .TICKS_PER_US(TICKS_PER_US), .FORCE_US(FORCE_US), .EXPIRE_US(EXPIRE_US)
   ) core (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(core_rst),
     .raw_valid(raw_word_valid), .raw_data(raw_word), .raw_ready(raw_word_ready), .raw_abort(raw_word_abort),
     .sector_up(sector_up),
     .record_valid(record_valid), .record_data(record_word), .record_ready(record_ready),
@@ -173,12 +205,12 @@ module sram_buffer_top
     .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_ready(ro_ready),
     .above_high(above_high), .below_low(below_low),
     .ring_above_high(ring_above_high), .ring_below_low(ring_below_low),
-    .reg_valid(reg_valid), .reg_address(reg_address), .reg_write(reg_write),
-    .reg_write_data(reg_write_data), .reg_done(reg_done), .reg_read_data(reg_read_data)
+    .reg_valid(core_reg_valid), .reg_address(core_reg_address), .reg_write(core_reg_write),
+    .reg_write_data(core_reg_write_data), .reg_done(reg_done), .reg_read_data(reg_read_data)
   );
 
   sram_port #(.READ_LATENCY(READ_LATENCY)) port (
-    .clk(clk), .rst(rst), .capture_clk(sram_capture_clk),
+    .clk(clk), .rst(port_rst), .capture_clk(sram_capture_clk),
     .command_valid(command_valid), .command_write(command_write), .command_address(command_address),
     .command_data(command_data), .read_valid(read_valid), .read_data(read_data),
     .sram_addr_o(sram_addr_o), .sram_ce_n_o(sram_ce_n_o), .sram_we_n_o(sram_we_n_o),
