@@ -234,9 +234,14 @@ module event_builder
   logic [S-1:0] want_missing;
   logic [S-1:0][2:0] sector_action;
 
-  always_comb begin
+  always_comb begin : sector_requests
+    seq_t sector_owe;
     for (int s = 0; s < S; s++) begin
-      lag_full[s] = based && (seq_t'(issued_wr - owe[s]) == seq_t'(QUEUE_DEPTH));
+      // The lag never exceeds the queue depth, so it equals the depth exactly when the low bits
+      // agree and the high bits do not, which needs no subtraction
+      sector_owe = owe[s];
+      lag_full[s] = based && issued_wr[QUEUE_LOG2-1:0] == sector_owe[QUEUE_LOG2-1:0] &&
+                    issued_wr[SEQ_BITS-1:QUEUE_LOG2] != sector_owe[SEQ_BITS-1:QUEUE_LOG2];
       owes_any[s] = based && (owe[s] != issued_wr);
       item_open[s] = head_valid[s] && open[s] && head[s].tag == open_tag[s];
       item_corrupt[s] = head_valid[s] && corrupt[s] && head[s].tag == corrupt_tag[s];
