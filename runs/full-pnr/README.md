@@ -570,3 +570,68 @@ nextpnr's second router (`--router router2`) on seed 2 still had 5,900 to
 the make target, not through it.
 
 ![Placement, seed 2](placement-run10.png)
+
+## Runs 11 to 14
+
+Run 11 (commit d0e1090, the link receiver with every decision registered)
+was stopped in placement once run 12 held its changes as well. Run 14
+(commit 67e3558, the deeper record and hit FIFOs) was stopped in routing
+when run 16 started with the fixes that runs 12 and 13 had shown.
+
+Run 12 is commit 45c89c8: the link receiver's rework, the SRAM buffer's
+shorter paths, the crossing FIFO's comparison tests, the register bus's
+block decode registered with the request, a register slice on the readout
+stream, and the MAC's MDIO start and frame counts a cycle late. Run 13 is
+commit beb7b47, which adds the copies of the stack's reset, slices at both
+ends of the frame streams and the stack's readout FIFO.
+
+| Clock | Required | Run 12 seed 1 | Run 12 seed 3 | Run 13 seed 2 | Run 13 seed 1 | Run 13 seed 4 |
+|---|---|---|---|---|---|---|
+| pattern_clk | 90.0 MHz | 96.4 MHz | 92.9 MHz | 81.0 MHz (fail) | 87.3 MHz (fail) | 87.5 MHz (fail) |
+| fc_clk_pll | 100.0 MHz | 130.7 MHz | 105.9 MHz | 119.0 MHz | 127.5 MHz | 116.2 MHz |
+| phy_rx_clk | 125.0 MHz | 155.9 MHz | 152.4 MHz | 154.0 MHz | 155.5 MHz | 150.6 MHz |
+| system_clk | 125.0 MHz | 115.3 MHz (fail) | 114.8 MHz (fail) | 120.6 MHz (fail) | 112.1 MHz (fail) | 106.3 MHz (fail) |
+| link clocks, worst | 100.0 MHz | 119.5 MHz | 107.0 MHz | 131.5 MHz | 121.5 MHz | 109.6 MHz |
+
+The link clocks are met on every finished seed, with 7% to 31% margin
+against 8% to 13% in run 10. Seed 2 of run 12 still had 10,585 arcs to
+route after 56 minutes and was stopped, as were seed 4 of run 12 (136 arcs
+left) and seed 3 of run 13, to free the machine. The machine then ran 12
+place-and-route jobs and several simulations at once, so the routing times
+of these runs are not comparable with run 10's.
+
+The system clock's paths left after run 12 were the register bus's answer
+logic, which took the done flags of the four register slices straight into
+its multiplexers (8.67 ns, 3.05 ns of it one route), the SRAM buffer's
+readout queue, whose write port took the header multiplexer and the read
+data directly (7.64 ns), a link status synchronizer that synthesis had
+merged across the register block and the SRAM buffer, as it had merged the
+reset synchronizers, and the Gray-to-binary pointer conversion of the raw
+FIFOs, a chain of eleven LUTs (7.89 ns in run 13). In run 13 a shared SRAM
+buffer reset reached its raw inputs and core with up to 3.9 ns of route.
+The pattern clock failed in run 13 on the fitter's drift table address, a
+twelve-way multiplexer behind the seed-layer choice with 3.0 and 4.7 ns
+routes (12.35 ns), and on seed 1 in the event builder's intake decision,
+whose lag test for every sector is a subtraction and compare (11.46 ns).
+
+```
+12.35 ns u_core.g_sector[3].u_fitter.u_layers.pivot_TRELLIS_FF_Q -> drift_rom.0.0/ADA13   (run 13, seed 2)
+11.46 ns u_core.u_evb.builder.issued_wr_TRELLIS_FF_Q_1 -> builder.owe_TRELLIS_FF_Q_17/DI  (run 13, seed 1)
+ 8.67 ns u_core.g_reg_slice[0].u_slice.in_done_TRELLIS_FF_Q -> u_reg_bus.bus_read_data/LSR (run 12, seed 1)
+```
+
+Fixes taken into runs 15 to 17: the register bus registers the system
+blocks' answers, the readout queue is written a cycle after each word
+arrives, every bit synchronizer is kept, the fitter registers the seed and
+counted drift times with its layer count, the FIFO converts Gray pointers
+bit by bit as parities, and the SRAM buffer copies its reset next to its raw
+inputs, core and port. A registered lag test in the event builder's intake
+was tried and failed four event-builder unit tests, because the intake then
+stopped one short of the lag at which a lagging sector's tags are given up,
+so it was taken out again and the path is still there.
+
+The routed-delay and hold check passes on every finished seed of runs 12
+and 13 (hold worst slack 0.317 to 0.359 ns, bridge payloads 2.733 ns of
+slack at worst).
+
+![Placement, run 13, seed 2](placement-run13.png)
