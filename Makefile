@@ -29,4 +29,4 @@ clean:
 results: efficiency efficiency-pivot-mark fit-quality model io-ring-seeds link-ooc pattern-ooc \
          fitter-ooc evb-ooc evb-fc-ooc eth-mac-ooc eth-stack-ooc sram-ooc regs-ooc flash-ooc \
          unit-util full-pnr tb-top-full tb-top-planted tb-top-rates unit-pattern-long unit-fitter-long \
-         link-planted evb-planted eth-stack-planted sram-planted
+         link-planted evb-planted eth-stack-planted sram-planted coverage

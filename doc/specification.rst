@@ -3672,12 +3672,12 @@ Resources and timing
 
 Synthesized alone, the unit takes 4,142 LUT4, 1,008 carry cells, 4,054
 flip-flops, 8 LUT RAM cells and 29 block RAMs: 16 for the raw FIFOs, 8 for
-the ring, 4 for the record FIFO and one for the message FIFO. The LUT and
-flip-flop figures were taken with the 512-word record FIFO of one block RAM. That is over its
-estimate of 1,500 LUTs and 8 block RAMs. The raw FIFOs were always counted
-separately, and the rest of the LUTs go mainly to the nine cursors, the
-19-bit area pointers with their comparators, the pipeline registers of the
-engine and the eleven 16-bit counters.
+the ring, 4 for the record FIFO and one for the message FIFO. That is over
+its estimate of 1,500 LUTs and 8 block RAMs. The LUT and flip-flop figures
+were taken with the 512-word record FIFO of one block RAM. The raw FIFOs
+were always counted separately, and the rest of the LUTs go mainly to the
+nine cursors, the 19-bit area pointers with their comparators, the pipeline
+registers of the engine and the eleven 16-bit counters.
 
 ``make sram-ooc`` places and routes the unit alone with every clock at
 167 MHz. The system clock reaches 160.2 and 157.9 MHz on seeds 1 and 2,
