@@ -620,7 +620,7 @@ whose lag test for every sector is a subtraction and compare (11.46 ns).
  8.67 ns u_core.g_reg_slice[0].u_slice.in_done_TRELLIS_FF_Q -> u_reg_bus.bus_read_data/LSR (run 12, seed 1)
 ```
 
-Fixes taken into runs 15 to 17: the register bus registers the system
+Fixes taken into runs 15 to 18: the register bus registers the system
 blocks' answers, the readout queue is written a cycle after each word
 arrives, every bit synchronizer is kept, the fitter registers the seed and
 counted drift times with its layer count, the FIFO converts Gray pointers
@@ -628,10 +628,77 @@ bit by bit as parities, and the SRAM buffer copies its reset next to its raw
 inputs, core and port. A registered lag test in the event builder's intake
 was tried and failed four event-builder unit tests, because the intake then
 stopped one short of the lag at which a lagging sector's tags are given up,
-so it was taken out again and the path is still there.
+so it was taken out again. Run 18 removes the subtraction instead.
 
 The routed-delay and hold check passes on every finished seed of runs 12
 and 13 (hold worst slack 0.317 to 0.359 ns, bridge payloads 2.733 ns of
 slack at worst).
 
 ![Placement, run 13, seed 2](placement-run13.png)
+
+## Runs 15 to 18
+
+Run 15 (commit af1f0a2) was stopped in placement once run 16 held its
+changes as well. Run 16 is commit 085a4d2: run 13 with the register bus's
+registered answers, the readout queue written a cycle late, every bit
+synchronizer kept, the fitter's registered drift times and the parity form
+of the FIFOs' Gray conversion, and the deeper record and hit FIFOs of
+67e3558. Run 17 is commit 1492587, which adds the copies of the SRAM
+buffer's reset. Run 18 is commit 0c145ea, which adds the event builder's
+lag test without a subtraction; its RTL is the RTL of this record's commit.
+Synthesis of run 18 gave 50,959 LUT4, 6,322 carry cells, 733 LUT RAM cells,
+44,884 flip-flops, 161 EBRs and 124 multipliers; placement filled 71,755
+logic cells (85%).
+
+| Clock | Required | Run 16 seed 2 | Run 16 seed 3 | Run 17 seed 3 | Run 17 seed 4 | Run 18 seed 2 | Run 18 seed 1 | Run 18 seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| pattern_clk | 90.0 MHz | 100.5 MHz | 98.1 MHz | 91.4 MHz | 86.8 MHz (fail) | 96.3 MHz | 91.0 MHz | 79.5 MHz (fail) |
+| fc_clk_pll | 100.0 MHz | 116.4 MHz | 119.1 MHz | 122.8 MHz | 113.3 MHz | 112.5 MHz | 120.3 MHz | 113.1 MHz |
+| phy_rx_clk | 125.0 MHz | 140.5 MHz | 140.2 MHz | 157.2 MHz | 184.7 MHz | 154.6 MHz | 140.9 MHz | 176.8 MHz |
+| system_clk | 125.0 MHz | 123.6 MHz (fail) | 123.9 MHz (fail) | 130.5 MHz | 123.1 MHz (fail) | 133.1 MHz | 130.9 MHz | 130.9 MHz |
+| link clocks, worst | 100.0 MHz | 118.2 MHz | 121.7 MHz | 116.7 MHz | 126.3 MHz | 114.0 MHz | 106.1 MHz | 120.3 MHz |
+
+On the committed seed of run 18 every clock is met, with 7% margin on the
+pattern clock and 6% on the system clock, and the routed-delay and hold
+check passes:
+
+```
+check_routed_delays: Gray pointer bit: 280 endpoints, worst slack 6.320 ns, 0 over their limit
+check_routed_delays: bridge payload: 554 endpoints, worst slack 2.542 ns, 0 over their limit
+check_routed_delays: LUT RAM FIFO data: 84 endpoints, worst slack 7.125 ns, 0 over their limit
+check_routed_delays: bridge settling: 14 payloads, worst margin 3.354 ns, 0 late
+check_routed_delays: setup between PLL phases: 32 register inputs, worst slack 2.219 ns, 0 violations
+check_routed_delays: hold: 114800 register inputs, worst slack 0.358 ns, 0 violations
+check_routed_delays: PASS
+```
+
+Seed 1 of run 18 also meets every clock, the pattern clock with 1.1%
+margin (91.0 MHz). The disk of the machine filled up while seed 1 wrote its
+results, so its routed netlist was cut short and its SDF file and JSON
+report are empty, and the routed-delay and hold check could not run on it.
+The same seed was started again from the same netlist to give the check its
+input (see the known issues of the README for its state). Seed 4 stopped
+without a result when the disk filled. Seed 3 meets every clock but the
+pattern clock, which misses on one endpoint: an operand of a fitter's shared
+multiplier, three LUT levels with 9.0 ns of routing between DSP rows
+(12.58 ns). The check passes on seed 3 (hold worst slack 0.359 ns).
+
+The worst paths left on the committed seed are the register bus's answer
+logic (7.52 ns from `sys_selected`), the fitter's candidate state into its
+next stage (10.39 ns) and the decision link's byte register in the
+fast-control clock (8.89 ns). The system-clock misses of runs 16 and 17
+came from the SRAM buffer's shared reset (run 16, fixed in run 17), a flash
+page read whose block RAM Yosys wrapped in read-during-write logic (8.12 ns,
+run 17 seed 4) and the register bus's answer logic (8.07 ns, run 16 seed 3).
+Run 17's seed 4 missed the pattern clock on the fitter's program table, a
+block RAM whose output feeds logic without its output register (11.53 ns).
+None of these was changed after run 18. A version of the register bus that
+takes the answer's data in every cycle, apart from the done and error
+decisions, passed `regs-test` and eight top-level runs but was not placed and
+routed, and it is not in this commit.
+
+Seeds 1 and 2 of run 17 and seeds 1 and 4 of run 16 were stopped in routing
+to free the machine for run 18. Run 18's bitstream of seed 2
+packs with `ecppack --compress`.
+
+![Placement, run 18, seed 2](placement-run18.png)
