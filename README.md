@@ -118,7 +118,7 @@ gives the commit that it ran on.
 | Every clock of the whole card on the committed seed | seed 2: pattern 96.3, fast control 112.5, links 114.0 at worst, system 133.1, PHY receive 154.6 MHz, the bitstream packs | `runs/full-pnr/`, run 18 |
 | No unknown control output after reset; the netlist behaves as the RTL | the four-state run passes its 44 checks, with BUSY asserted from 0.001 us, before any PLL locks; the synthesized netlist gives the same idle commas, BUSY release and decision bytes (run before BUSY left its output register) | `make release-xcheck` in CI, `runs/release/` |
 | Planted faults caught | 22 of 22 rows (18 RTL, 4 constraint and flow), 6 of them new over the pattern unit, fitter and event builder, judged four at a time | `make mutation` in CI |
-| Testbench covers 90% of the RTL's lines | 92.1% of 4,722 lines over the 33 top-level runs, at beb7b47 | `make coverage`, `runs/coverage/` |
+| Testbench covers 90% of the RTL's lines | 92.2% of 4,748 lines over the 33 top-level runs, all passing, at 5b404da | `make coverage`, `runs/coverage/` |
 | A 20-trigger burst at 0.5 us while readout drains a backlog | no raw word or segment record lost, every event read out bit for bit | `r14_r23_burst_backlog` in `make tb-top-full`, `runs/rates/burst-and-readout.md` |
 
 ### Known issues
@@ -166,11 +166,8 @@ Missed targets:
    of each layer's wire is the lever, and it is not built.
 
 Failing tests: none known. All 33 top-level runs passed at 085a4d2
-(`make tb-top-full`). The later RTL changes (the SRAM buffer's reset copies
-and the event builder's lag test) were followed by nine top-level runs, the
-SRAM buffer's and event builder's unit tests and planted faults, and CI at
-e27e1d7 with its 13 top-level runs, all passing; the whole set of 33 was not
-run again after them.
+(`make tb-top-full`) and again, built with line coverage, at 5b404da
+(`make coverage`).
 
 Weaknesses found and left in place:
 

@@ -79,3 +79,19 @@ The time-outs of `reg_bus` and `cdc_bridge` need a block that never answers, whi
 ## Not checked
 
 This is line coverage as Verilator counts it. Branch, toggle and expression coverage were not measured. A line with several points counts as reached when any of them was hit. The normal top-level build with the changed `tb/top/main_dut.cpp` was checked in the copy of d0e1090 with `make tb-top-build` and the `basic` run, which passed and wrote no coverage file. It took 24 s there against 57 s in the coverage build. `make coverage-report-test` passed in both copies.
+
+## Rerun at 5b404da
+
+`make coverage` was run again on commit 5b404da in a clean copy, after the
+timing work on the SRAM buffer, the register bus, the stack, the crossing
+FIFO, the fitter and the event builder. All 33 runs passed, and the target
+took 19 min 56 s with two place-and-route runs on the machine:
+
+```
+coverage_report: total line coverage 92.2% (4378 of 4748 lines in 44 files)
+coverage_report: PASS at least 90%
+```
+
+The lowest files are the same as above (`mdio_master` 26.4%, `fc_regs`
+53.3%, `pattern_regs` 55.0%, `link_regs` 68.7%, `link_decoder` 72.4%,
+`eth_mac` 74.5%, `eth_mac_rx` 76.3%).
