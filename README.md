@@ -132,7 +132,9 @@ Missed targets:
    routed-delay and hold check passes on it. Seed 1 meets every clock as
    well, but with 1.1% margin on the pattern clock (91.0 MHz), and the disk
    filled up while it wrote its results, so its SDF file was lost and the
-   check has not run on it; the same seed was started again for the check.
+   check has not run on it. A rerun of seed 1 repeated the first run's
+   placer figures but had not finished routing when work stopped, so
+   `make full-pnr` must run again to give the check its input.
    Seed 3 misses the pattern clock on one fitter multiplier operand
    (79.5 MHz, 9 ns of routing between DSP rows), and seed 4 stopped without
    a result when the disk filled. The target counts as met only once the

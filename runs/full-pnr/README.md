@@ -676,8 +676,9 @@ Seed 1 of run 18 also meets every clock, the pattern clock with 1.1%
 margin (91.0 MHz). The disk of the machine filled up while seed 1 wrote its
 results, so its routed netlist was cut short and its SDF file and JSON
 report are empty, and the routed-delay and hold check could not run on it.
-The same seed was started again from the same netlist to give the check its
-input (see the known issues of the README for its state). Seed 4 stopped
+The same seed was started again from the same netlist. It repeated the
+first run's placer figures at every iteration shown, but had not finished
+routing when work stopped, so the check on seed 1 is still to be run. Seed 4 stopped
 without a result when the disk filled. Seed 3 meets every clock but the
 pattern clock, which misses on one endpoint: an operand of a fitter's shared
 multiplier, three LUT levels with 9.0 ns of routing between DSP rows
