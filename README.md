@@ -114,8 +114,8 @@ gives the commit that it ran on.
 | SRAM buffer order model-checked | 5,844,113 states, no error, no deadlock (one sector, see the known issues) | `runs/murphi/sram.md` |
 | Decision order model-checked | 11,169,424 states, no error, no deadlock | `runs/murphi/` |
 | Pin plan routed and frozen | every clock of the I/O ring met on four seeds, bitstream packs | `runs/io-ring/` |
-| Routed crossing delays and hold | 280 Gray pointer bits, 554 bridge payload bits and 84 LUT RAM FIFO data bits within their limits, setup between PLL phases met, no hold violation (worst slack 0.358 ns), on seeds 2 and 3 | `runs/full-pnr/`, run 18 |
-| Every clock of the whole card on the committed seed | seed 2: pattern 96.3, fast control 112.5, links 114.0 at worst, system 133.1, PHY receive 154.6 MHz, the bitstream packs | `runs/full-pnr/`, run 18 |
+| Routed crossing delays and hold | 280 Gray pointer bits, 554 bridge payload bits and 84 LUT RAM FIFO data bits within their limits, setup between PLL phases met, no hold violation (worst slack 0.358, 0.317 and 0.359 ns), on seeds 2, 1 and 3 | `runs/full-pnr/`, run 18 |
+| Every clock of the whole card on the committed seed and one other, 85% of the logic cells | seed 2: pattern 96.3, fast control 112.5, links 114.0 at worst, system 133.1, PHY receive 154.6 MHz, the bitstream packs; seed 1: pattern 91.0, fast control 120.3, links 106.1 at worst, system 130.9, PHY receive 140.9 MHz; seed 3 misses the pattern clock (79.5 MHz, one fitter multiplier operand) | `runs/full-pnr/`, run 18 |
 | No unknown control output after reset; the netlist behaves as the RTL | the four-state run passes its 44 checks, with BUSY asserted from 0.001 us, before any PLL locks; the synthesized netlist gives the same idle commas, BUSY release and decision bytes (run before BUSY left its output register) | `make release-xcheck` in CI, `runs/release/` |
 | Planted faults caught | 22 of 22 rows (18 RTL, 4 constraint and flow), 6 of them new over the pattern unit, fitter and event builder, judged four at a time | `make mutation` in CI |
 | Testbench covers 90% of the RTL's lines | 92.2% of 4,748 lines over the 33 top-level runs, all passing, at 5b404da | `make coverage`, `runs/coverage/` |
@@ -125,27 +125,7 @@ gives the commit that it ran on.
 
 Missed targets:
 
-1. **Whole-card timing, second seed's delay check.** Run 18 (the RTL of
-   commit 0c145ea, 85% of the logic cells) meets every clock on the
-   committed seed 2 (pattern 96.3 MHz, system 133.1 MHz, fast control
-   112.5 MHz, links 114.0 MHz at worst, PHY receive 154.6 MHz), and the
-   routed-delay and hold check passes on it. Seed 1 meets every clock as
-   well, but with 1.1% margin on the pattern clock (91.0 MHz), and the disk
-   filled up while it wrote its results, so its SDF file was lost and the
-   check has not run on it. A rerun of seed 1 repeated the first run's
-   placer figures but had not finished routing when work stopped, so
-   `make full-pnr` must run again to give the check its input.
-   Seed 3 misses the pattern clock on one fitter multiplier operand
-   (79.5 MHz, 9 ns of routing between DSP rows), and seed 4 stopped without
-   a result when the disk filled. The target counts as met only once the
-   check passes on seed 1. The causes found run by run are in
-   `runs/full-pnr/`: synthesis merged every reset and bit synchronizer of
-   one source (now kept), the register bus and the SRAM buffer had deep
-   cones and shared resets, the link receiver's decisions were unregistered,
-   and the fitter's drift table address sat behind a twelve-way multiplexer.
-   The pattern clock's margin is thin on some seeds: the fitter's shared
-   multiplier operands and its program table output are the paths left.
-2. **Size.** Several units exceed their estimates (`make unit-util`,
+1. **Size.** Several units exceed their estimates (`make unit-util`,
    `runs/*-ooc/`): the link receiver takes 1,307 LUT positions (929 LUT4)
    and 5 EBRs against 1,000 and 2, the EBRs for a 2,048-word hit FIFO that
    a trigger burst needs; the fitter 4,693 LUTs, 12 EBRs and 31 multipliers
@@ -159,7 +139,7 @@ Missed targets:
    44,594 flip-flops, 161 of the 208 EBRs and 124 of the 156 multipliers,
    and fills 85% of the logic cells after packing. The estimates are not
    design goals, and nothing was padded or cut to meet them.
-3. **Efficiency at higher track counts.** 96.4% at the stated mean of 2
+2. **Efficiency at higher track counts.** 96.4% at the stated mean of 2
    tracks per sector event, 95.5% at 3 and 94.0% at 4. Tracks within 4 wires
    of another in layer 2 are found 67.5% of the time, because the first
    track of a close pair takes some of the second's hits when one hit per
@@ -173,51 +153,58 @@ Failing tests: none known. All 33 top-level runs passed at 085a4d2
 
 Weaknesses found and left in place:
 
-4. The SRAM pins leave on fabric registers without I/O registers, so their
+3. The SRAM pins leave on fabric registers without I/O registers, so their
    clock-to-pad delay is bounded by no constraint, and the SRAM budget of the
    specification is 0.5 ns short on setup at the SRAM on its assumed
    figures. The pin plan and the specification use two different sets of
    assumed SRAM figures.
-5. RGMII receive closes only on an assumed clock-tree delay of 1.0 to
+4. RGMII receive closes only on an assumed clock-tree delay of 1.0 to
    2.5 ns (margins +0.095 and +0.703 ns) and needs the PHY's internal
    receive delay off. Every external budget rests on assumed figures
    (`doc/timing_budgets.rst`), and the DELAYF tap step (25 ps) and count
    are assumptions of the link and fast-control receivers.
-6. The routed-delay check sees zero delay on the global clock network,
+5. The routed-delay check sees zero delay on the global clock network,
    because nextpnr-ecp5 models none, so clock skew is not in its hold
    figure; it does not check the 90-degree system clock, which only the
    I/O shell uses.
-7. The Murphi model of the SRAM buffer has one sector (two did not finish in
+6. The Murphi model of the SRAM buffer has one sector (two did not finish in
    five minutes), and the replay model leaves out reads, bus errors, more
    than one reset and the card's four host entries.
-8. The fitter has 33 cycles per candidate left, so the later chi-square
+7. The fitter has 33 cycles per candidate left, so the later chi-square
     stage needs a second bank of the layer store, as the specification
     describes.
-9. A returning sector's own decisions took up to 38.9 and 50.4 us in the
+8. A returning sector's own decisions took up to 38.9 and 50.4 us in the
     event-builder tests, and its first lookup reads up to 255 entries.
-10. After a fast-control reset, a lost decision can hold the readout of
+9. After a fast-control reset, a lost decision can hold the readout of
     every later accepted event until it expires at 12 ms. In the coverage
     runs `reset_fc_access` finished its readout at 12.7 ms of simulated time
     at d0e1090 and at 0.86 ms at beb7b47, which added the stack's readout
     FIFO; why the wait went away was not examined.
-11. The host utility reassembles about 8,000 events per second, so it is a
+10. The host utility reassembles about 8,000 events per second, so it is a
     tool for setup, monitoring and tests, not for full-rate readout.
-12. Dual boot and the reload have not been tried on a device; the flash is
+11. Dual boot and the reload have not been tried on a device; the flash is
     assumed to be 128 Mbit, and whether the reload pulse meets the PROGRAMN
     low time is not known.
-13. A system reset cuts a frame on the line, and a PHY-receive reset loses
+12. A system reset cuts a frame on the line, and a PHY-receive reset loses
     the frames still in the receive FIFO. The MAC does no address filtering.
-14. Constraint faults in the planted-fault table are judged by the I/O-ring
+13. Constraint faults in the planted-fault table are judged by the I/O-ring
     run only, because the constraint check regenerates its own bad cases.
-15. BUSY now leaves straight from its fabric register, so its pad delay is
+14. BUSY now leaves straight from its fabric register, so its pad delay is
     bounded by no constraint; the central trigger synchronizes it. The
     netlist smoke test (`make release-netlist`) was not run again after
     that change.
-16. Line coverage misses whole features that no top-level run drives: the
+15. Line coverage misses whole features that no top-level run drives: the
     MDIO engine (26% of its lines), most register reads of the link,
     fast-control and pattern blocks, the MAC's receive error branches and
     the SRAM buffer's late and unknown records (`runs/coverage/`).
-17. The SRAM buffer alone reaches 160.2 and 157.9 MHz out of context
+16. The SRAM buffer alone reaches 160.2 and 157.9 MHz out of context
     (`runs/sram-ooc/`, run 30), short of the 167 MHz that a third of margin
     over the system clock asks; in the whole card the system clock closed
     with 4.7% to 6.4% margin on the finished seeds of run 18.
+17. The pattern clock closes with 1.1% margin on seed 1 of run 18 and
+    misses on seed 3 (79.5 MHz), where synthesis shared the table lookups of
+    four fitter multiplier operands and the shared terms were routed between
+    multiplier rows. The fitter's candidate state, fed from the pattern
+    unit's output queue (10.39 ns on seed 2), and its program table, a
+    block RAM read without its output register (11.53 ns on seed 4 of
+    run 17), are the other paths near the limit (`runs/full-pnr/`).

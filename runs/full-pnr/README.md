@@ -3,8 +3,9 @@
 Each run synthesizes `card_top` with `synth_ecp5 -nowidelut`, then places and
 routes it with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer
 static` and `constraints/card.lpf` on seeds 1 to 4 side by side (`make
-full-pnr`). Fmax figures are nextpnr's own after routing. No hold figure is
-given, because nextpnr-ecp5 does not report hold.
+full-pnr`). Fmax figures are nextpnr's own after routing. nextpnr-ecp5 does
+not report hold; from run 4 on, the routed-delay and hold check
+(`scripts/check_routed_delays.py`) gives the hold and crossing figures.
 
 ## Run 1
 
@@ -676,10 +677,24 @@ Seed 1 of run 18 also meets every clock, the pattern clock with 1.1%
 margin (91.0 MHz). The disk of the machine filled up while seed 1 wrote its
 results, so its routed netlist was cut short and its SDF file and JSON
 report are empty, and the routed-delay and hold check could not run on it.
-The same seed was started again from the same netlist. It repeated the
-first run's placer figures at every iteration shown, but had not finished
-routing when work stopped, so the check on seed 1 is still to be run. Seed 4 stopped
-without a result when the disk filled. Seed 3 meets every clock but the
+The same seed was placed and routed again from the same netlist and the same
+constraints in a later session. nextpnr repeated the first run: the same
+Fmax on every clock (pattern 91.02 MHz, system 130.89 MHz, fast control
+120.28 MHz, links 106.11 MHz at worst, PHY receive 140.86 MHz). The
+routed-delay and hold check passes on it:
+
+```
+check_routed_delays: Gray pointer bit: 280 endpoints, worst slack 5.637 ns, 0 over their limit
+check_routed_delays: bridge payload: 554 endpoints, worst slack 2.408 ns, 0 over their limit
+check_routed_delays: LUT RAM FIFO data: 84 endpoints, worst slack 7.451 ns, 0 over their limit
+check_routed_delays: bridge settling: 14 payloads, worst margin 3.460 ns, 0 late
+check_routed_delays: setup between PLL phases: 32 register inputs, worst slack 2.290 ns, 0 violations
+check_routed_delays: hold: 114800 register inputs, worst slack 0.317 ns, 0 violations
+check_routed_delays: PASS
+```
+
+So the committed seed and seed 1 both meet every clock with the check
+passing. Seed 4 stopped without a result when the disk filled. Seed 3 meets every clock but the
 pattern clock, which misses on one endpoint: an operand of a fitter's shared
 multiplier, three LUT levels with 9.0 ns of routing between DSP rows
 (12.58 ns). The check passes on seed 3 (hold worst slack 0.359 ns).
