@@ -512,14 +512,26 @@ module fit_layers
 
   fit_mult u_linear (
     .clk(clk), .a({2'b00, weighted_distance}), .b(18'(sw_residual[9])), .product(linear_product));
+  // The layer's basis constants are looked up a stage early and registered, so that each
+  // multiplier's operand comes straight from a register next to it; synthesis otherwise shares
+  // the four table lookups' logic, and the shared terms are routed between multiplier rows.
+  logic signed [17:0] basis_b [0:3];
+
+  always_ff @(posedge clk) begin
+    basis_b[0] <= LAYER_B0[18*sw_layer[8] +: 18];
+    basis_b[1] <= LAYER_B1[18*sw_layer[8] +: 18];
+    basis_b[2] <= LAYER_B2[18*sw_layer[8] +: 18];
+    basis_b[3] <= LAYER_B3[18*sw_layer[8] +: 18];
+  end
+
   fit_mult u_basis0 (
-    .clk(clk), .a({2'b00, weighted_distance}), .b(LAYER_B0[18*sw_layer[9] +: 18]), .product(basis_product[0]));
+    .clk(clk), .a({2'b00, weighted_distance}), .b(basis_b[0]), .product(basis_product[0]));
   fit_mult u_basis1 (
-    .clk(clk), .a({2'b00, weighted_distance}), .b(LAYER_B1[18*sw_layer[9] +: 18]), .product(basis_product[1]));
+    .clk(clk), .a({2'b00, weighted_distance}), .b(basis_b[1]), .product(basis_product[1]));
   fit_mult u_basis2 (
-    .clk(clk), .a({2'b00, weighted_distance}), .b(LAYER_B2[18*sw_layer[9] +: 18]), .product(basis_product[2]));
+    .clk(clk), .a({2'b00, weighted_distance}), .b(basis_b[2]), .product(basis_product[2]));
   fit_mult u_basis3 (
-    .clk(clk), .a({2'b00, weighted_distance}), .b(LAYER_B3[18*sw_layer[9] +: 18]), .product(basis_product[3]));
+    .clk(clk), .a({2'b00, weighted_distance}), .b(basis_b[3]), .product(basis_product[3]));
 
   always_ff @(posedge clk) k_stretched <= j_stretched;
 
