@@ -931,6 +931,14 @@ register. ``out_valid`` is a register gated by ``rst``, so that it is low in
 every reset cycle. ``hit_ready`` depends on ``rst`` and ``hit_abort`` in the
 same cycle and otherwise on registers only.
 
+In the card, a holding register (``stream_hold`` in ``card_core``) sits
+between the unit's output and the fitter's input, so that the fitter's
+input handshake and slot state do not run through the unit's output queue.
+It takes an item only while it is empty, so it passes at most one item every
+second cycle and delays each item by one cycle. The unit sends at most one
+candidate per seed loop of nine cycles, and the fitter spends far longer on
+each, so the register costs no throughput.
+
 Normal operation
 ~~~~~~~~~~~~~~~~
 

@@ -1225,6 +1225,23 @@ prints one summary line per target. Logs are written to
 An unknown plusarg fails the run, so a misspelt option never runs a
 different test than the one you asked for.
 
+Stream registers
+----------------
+
+``stream-test`` (in CI) runs one Icarus testbench on the register slice
+(``stream_slice``) and on the holding register (``stream_hold``). A
+scoreboard checks order, loss and duplicates over about 15,000 words per
+unit under four random stall densities and runs of output stalls, and every
+offered word must stay unchanged until it is taken. Between clock edges the
+bench toggles the inputs and fails if ``in_ready`` or an output moves, so a
+combinational path through either unit is caught. With both sides always
+ready the slice must pass 200 words in 200 cycles and the holding register
+exactly 100. Sixty resets in mid-traffic must each empty the unit. The
+target then plants five faults in copies of the two units (a lost skid word,
+a combinational ``in_ready``, a half-rate slice, a load while full and a
+reset that keeps the word) and fails unless the bench catches each one with
+its expected message.
+
 Planted faults
 --------------
 

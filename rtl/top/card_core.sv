@@ -180,9 +180,9 @@ module card_core
     logic [33:0]     hit_data;
     logic            hit_ready;
     logic            hit_abort;
-    pattern_item_t   pattern_item;
-    logic            pattern_valid;
-    logic            pattern_ready;
+    pattern_item_t   pattern_item, fitter_item;
+    logic            pattern_valid, fitter_valid;
+    logic            pattern_ready, fitter_ready;
     logic [3:0][6:0] delay_taps;
     logic [15:0]     realign_count;
     logic [15:0]     code_error_count;
@@ -234,10 +234,21 @@ module card_core
       .invalid_hits(invalid_hits[sector])
     );
 
+    // Register the candidate stream, so that the fitter's input handshake and its slot state
+    // stay local to the fitter instead of running through the pattern unit's output queue. The
+    // pattern unit offers at most one candidate per seed loop of nine cycles and the fitter spends
+    // far longer on each, so a holding register that passes a word every second cycle costs no
+    // throughput.
+    stream_hold #(.WIDTH($bits(pattern_item_t))) u_candidate_hold (
+      .clk(pattern_clk), .rst(sector_rst),
+      .in_valid(pattern_valid), .in_data(pattern_item), .in_ready(pattern_ready),
+      .out_valid(fitter_valid), .out_data(fitter_item), .out_ready(fitter_ready)
+    );
+
     // Fit accepted roads
     segment_fitter u_fitter (
       .clk(pattern_clk), .rst(sector_rst),
-      .in_item(pattern_item), .in_valid(pattern_valid), .in_ready(pattern_ready),
+      .in_item(fitter_item), .in_valid(fitter_valid), .in_ready(fitter_ready),
       .out_item(sector_item[sector]), .out_valid(sector_valid[sector]),
       .out_ready(sector_ready[sector])
     );
