@@ -3140,8 +3140,10 @@ Code  Command               Transfers                                   Time
                             address, then 05 until not busy             erase time
 ====  ====================  ==========================================  =====================
 
+The updater registers every write of ``ADDRESS``, ``COMMAND`` and ``RELOAD``
+and acts on it in the next cycle, while the write's answer leaves at once.
 A program or erase whose sector is 0x80 to 0xBF or 0xFF is refused in the
-cycle that ``COMMAND`` is written. ``PROTECTED`` is set, ``BUSY`` does not
+cycle after ``COMMAND`` is written. ``PROTECTED`` is set, ``BUSY`` does not
 rise and no chip select is made, so the flash never sees even the write
 enable. The golden image and the jump page can therefore be written only
 through JTAG. A program or erase is also refused, with ``SIZE_UNKNOWN``,

@@ -59,14 +59,30 @@ module flash_updater #(
   } link_state_t;
 
   // Register decode
-  logic write_command;
-  logic write_address;
-  logic write_reload;
-  logic buffer_access;
+  // The writes of the control registers are decoded into registers and act a cycle after the
+  // request, because the command checks and the reload key compare behind a register slice do
+  // not fit in one system clock cycle. The answer does not wait for them.
+  logic        write_command;
+  logic        write_address;
+  logic        write_reload;
+  logic [23:0] write_data;
+  logic        reload_key_match;
+  logic        buffer_access;
 
-  assign write_command = reg_valid && reg_write && reg_address == 10'd0;
-  assign write_address = reg_valid && reg_write && reg_address == 10'd1;
-  assign write_reload = reg_valid && reg_write && reg_address == 10'd4;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_command <= 1'b0;
+      write_address <= 1'b0;
+      write_reload <= 1'b0;
+    end else begin
+      write_command <= reg_valid && reg_write && reg_address == 10'd0;
+      write_address <= reg_valid && reg_write && reg_address == 10'd1;
+      write_reload <= reg_valid && reg_write && reg_address == 10'd4;
+    end
+    write_data <= reg_write_data[23:0];
+    reload_key_match <= reg_write_data == RELOAD_KEY;
+  end
+
   assign buffer_access = reg_address[9:6] == 4'b0100;
 
   // Registers
@@ -90,7 +106,7 @@ module flash_updater #(
   assign protected_hit = (address[23:16] >= GOLDEN_FIRST_SECTOR && address[23:16] <= GOLDEN_LAST_SECTOR) ||
                          address[23:16] == JUMP_SECTOR;
   assign accept_command = write_command && !busy &&
-                          reg_write_data[2:0] >= DO_READ_ID && reg_write_data[2:0] <= DO_ERASE_SECTOR;
+                          write_data[2:0] >= DO_READ_ID && write_data[2:0] <= DO_ERASE_SECTOR;
 
   // Transfer request toward the SPI link
   logic        transfer_start;
@@ -102,7 +118,11 @@ module flash_updater #(
   logic [7:0]  last_byte;
   logic [23:0] received_id;
 
-  // Page buffer, 64 words with byte 4k in bits 7:0 of word k
+  // Page buffer, 64 words with byte 4k in bits 7:0 of word k. No read depends on a write to the
+  // same word in the same cycle: a register write's read is not answered, and while busy the
+  // transfer reads the page for a program and writes it for a read, never both. So the block RAM
+  // needs no logic that orders a read and a write of one address (no_rw_check).
+  (* no_rw_check *)
   logic [31:0] page [64];
   logic [5:0]  page_read_address;
   logic [31:0] page_read_data;
@@ -150,12 +170,12 @@ module flash_updater #(
       reload_n_o <= 1'b1;
       reload_left <= '0;
     end else begin
-      if (write_address) address <= reg_write_data[23:0];
+      if (write_address) address <= write_data[23:0];
 
       // Start a command, or refuse it
       if (write_command && !accept_command) rejected <= 1'b1;
       if (accept_command) begin
-        command <= reg_write_data[2:0];
+        command <= write_data[2:0];
         command_page <= address[23:8];
         rejected <= 1'b0;
         refused_protected <= 1'b0;
@@ -168,7 +188,7 @@ module flash_updater #(
         transfer_out <= '0;
         transfer_in <= '0;
         step <= OPERATE;
-        case (reg_write_data[2:0])
+        case (write_data[2:0])
           DO_READ_ID: begin
             transfer_opcode <= OP_READ_ID;
             transfer_in <= 9'd3;
@@ -204,7 +224,7 @@ module flash_updater #(
 
       // Reload after the answer has had time to leave
       if (write_reload) begin
-        if (busy || reg_write_data != RELOAD_KEY) begin
+        if (busy || !reload_key_match) begin
           rejected <= 1'b1;
         end else begin
           rejected <= 1'b0;
