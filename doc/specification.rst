@@ -2766,8 +2766,9 @@ master port has the signals of the system side of ``cdc_bridge``:
 ``bus_valid`` and ``bus_ready`` (a request is taken when both are high),
 ``bus_address[31:0]`` (a byte address, word aligned), ``bus_write``,
 ``bus_write_data[31:0]``, and the answer ``bus_done`` (a one-cycle pulse)
-with ``bus_error`` and ``bus_read_data[31:0]``. One access is outstanding at
-a time.
+with ``bus_error`` and ``bus_read_data[31:0]``. ``bus_read_data`` is valid in
+the cycle of ``bus_done`` only, and zero with an error. One access is
+outstanding at a time.
 
 Bits 15:12 of the address select a block, and an address with any of bits
 31:16 set, or a block that does not exist, answers with an error. Each block

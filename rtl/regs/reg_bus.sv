@@ -181,7 +181,6 @@ module reg_bus
       if (!card_hit && (far_hit & bridge_ready) == '0 && sys_hit == '0) begin
         bus_done <= 1'b1;
         bus_error <= 1'b1;
-        bus_read_data <= '0;
       end else begin
         waiting <= 1'b1;
         card_valid <= card_hit;
@@ -197,22 +196,34 @@ module reg_bus
         waiting <= 1'b0;
         bus_done <= 1'b1;
         bus_error <= |(far_selected & bridge_error);
-        for (int index = 0; index < 7; index++)
-          if (far_selected[index]) bus_read_data <= bridge_read_data[index];
       end else if (local_done) begin
         waiting <= 1'b0;
         bus_done <= 1'b1;
         bus_error <= 1'b0;
-        bus_read_data <= local_read_data;
       end else if (far_selected == '0 && wait_cycles == ($clog2(TIMEOUT_CYCLES))'(TIMEOUT_CYCLES - 1)) begin
         // A system-domain block that never answers must not hold the bus
         waiting <= 1'b0;
         bus_done <= 1'b1;
         bus_error <= 1'b1;
-        bus_read_data <= '0;
       end
     end
   end
+
+  // Take the answer's data in every cycle, apart from the decisions above, and give zero with
+  // an error. The data is valid in the cycle of bus_done.
+  logic [31:0] bridge_answer_data;
+  logic [31:0] answer_data;
+
+  always_comb begin
+    bridge_answer_data = '0;
+    for (int index = 0; index < 7; index++)
+      if (far_selected[index]) bridge_answer_data = bridge_answer_data | bridge_read_data[index];
+  end
+
+  always_ff @(posedge clk)
+    answer_data <= ((far_selected & bridge_done) != '0) ? bridge_answer_data : local_read_data;
+
+  assign bus_read_data = bus_error ? '0 : answer_data;
 
   assign sys_reg_address = word;
   assign sys_reg_write = write;
