@@ -109,11 +109,13 @@ module sram_core
   // Registered copies lag one cycle, which the space checks allow for
   logic [17:0] raw_used_q [S];
   logic [15:0] segment_used_q [S];
+  logic [S-1:0] segment_near_full_q;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < S; s++) begin
       raw_used_q[s] <= raw_used[s];
       segment_used_q[s] <= segment_used[s];
+      segment_near_full_q[s] <= segment_used[s] > 16'(SEGMENT_WORDS - 8);
     end
   end
 
@@ -492,7 +494,7 @@ module sram_core
       cut_on_head <= cut_valid && cut_index == head[RING_LOG2-1:0];
       op_writer_open <= writer_open[op_sector];
       op_entry <= selected;
-      segment_full <= selected.segments == 8'hFF || segment_used_q[op_sector] > 16'(SEGMENT_WORDS - 8);
+      segment_full <= selected.segments == 8'hFF || segment_near_full_q[op_sector];
     end
   end
 
