@@ -248,6 +248,15 @@ module eth_stack_tx #(
     body_ends <= body_bytes == 11'd1;
   end
 
+  // A padding word loaded after the event's end marks the event as mismatched. The flag is
+  // registered apart from the state machine and merged a cycle later: a load needs all_loaded
+  // low, so the word being sent is not the frame's last and the state is still BODY in the next
+  // cycle, and the frame-end update that reads event_mismatch comes at least four cycles later.
+  logic pad_loaded;
+
+  always_ff @(posedge clk)
+    pad_loaded <= fill && kind == KIND_READOUT && slot == SLOT_STREAM && event_ended;
+
   // Checksum terms
   logic [17:0] sum_a;
   logic [17:0] sum_b;
@@ -438,8 +447,8 @@ module eth_stack_tx #(
               all_loaded <= words_left == 16'd1;
               if (next_from_store) store_pointer <= store_pointer + 1'b1;
               if (next_from_ro && ro_last) event_ended <= 1'b1;
-              if (kind == KIND_READOUT && slot == SLOT_STREAM && event_ended) event_mismatch <= 1'b1;
             end
+            if (pad_loaded) event_mismatch <= 1'b1;
           end
 
           if (push && byte_last) begin
