@@ -51,8 +51,8 @@ checks, the unit testbenches of every unit with their planted faults, the
 bit-exact pattern and fitter benches, the top-level testbench (13 of its 33
 runs), the loopback benches of its pin models, the planted-fault table
 (22 rows, judged four at a time), the constraint check, the I/O-ring place
-and route, the timing budget and document checks, the routed-delay check on
-a small two-clock design, the coverage report's self-test, the host
+and route, the timing budget and document checks, the stream registers'
+bench, the routed-delay check on a small two-clock design, the coverage report's self-test, the host
 utility's tests, the four-state run of the whole card in Icarus, and the
 synthesis of the whole card packed for the device by nextpnr's packer
 (`--pack-only`). A CI run of a clean clone at commit
@@ -114,9 +114,9 @@ gives the commit that it ran on.
 | SRAM buffer order model-checked | 5,844,113 states, no error, no deadlock (one sector, see the known issues) | `runs/murphi/sram.md` |
 | Decision order model-checked | 11,169,424 states, no error, no deadlock | `runs/murphi/` |
 | Pin plan routed and frozen | every clock of the I/O ring met on four seeds, bitstream packs | `runs/io-ring/` |
-| Routed crossing delays and hold | 280 Gray pointer bits, 554 bridge payload bits and 84 LUT RAM FIFO data bits within their limits, setup between PLL phases met, no hold violation (worst slack 0.358, 0.317 and 0.359 ns), on seeds 2, 1 and 3 | `runs/full-pnr/`, run 18 |
-| Every clock of the whole card on the committed seed and one other, 85% of the logic cells | seed 2: pattern 96.3, fast control 112.5, links 114.0 at worst, system 133.1, PHY receive 154.6 MHz, the bitstream packs; seed 1: pattern 91.0, fast control 120.3, links 106.1 at worst, system 130.9, PHY receive 140.9 MHz; seed 3 misses the pattern clock (79.5 MHz, one fitter multiplier operand) | `runs/full-pnr/`, run 18 |
-| No unknown control output after reset; the netlist behaves as the RTL | the four-state run passes its 44 checks, with BUSY asserted from 0.001 us, before any PLL locks; the synthesized netlist gives the same idle commas, BUSY release and decision bytes (run before BUSY left its output register) | `make release-xcheck` in CI, `runs/release/` |
+| Routed crossing delays and hold | 280 Gray pointer bits, 554 bridge payload bits and 84 LUT RAM FIFO data bits within their limits, setup between PLL phases met, no hold violation (worst slack 0.317 to 0.359 ns), on all four seeds | `runs/full-pnr/`, run 21 at 56c28b9 |
+| Every clock of the whole card on the committed seed and one other, 86% of the logic cells | seed 2: pattern 90.7, fast control 106.0, links 110.2 at worst, system 127.9, PHY receive 155.4 MHz, the bitstream packs; seed 3: pattern 96.5, fast control 102.8, links 102.8 at worst, system 133.6, PHY receive 132.4 MHz; seed 1 misses the system clock (117.0 MHz) and seed 4 the fast-control clock (95.2 MHz) | `runs/full-pnr/`, run 21 at 56c28b9 |
+| No unknown control output after reset; the netlist behaves as the RTL | the four-state run passes its 44 checks, with BUSY asserted from 0.001 us, before any PLL locks; the synthesized netlist gives the same idle commas, BUSY release and decision bytes, at 56c28b9 | `make release-xcheck` in CI, `runs/release/` |
 | Planted faults caught | 22 of 22 rows (18 RTL, 4 constraint and flow), 6 of them new over the pattern unit, fitter and event builder, judged four at a time | `make mutation` in CI |
 | Testbench covers 90% of the RTL's lines | 92.2% of 4,748 lines over the 33 top-level runs, all passing, at 5b404da | `make coverage`, `runs/coverage/` |
 | A 20-trigger burst at 0.5 us while readout drains a backlog | no raw word or segment record lost, every event read out bit for bit | `r14_r23_burst_backlog` in `make tb-top-full`, `runs/rates/burst-and-readout.md` |
@@ -134,10 +134,10 @@ Missed targets:
    the raw FIFOs were planned from the spare EBRs, and the record FIFO
    takes 4 for a burst); the MAC and stack together about 4,200 LUT4 and
    12 EBRs against 3,000 and 8. The pattern unit (6,552 LUT positions
-   against 7,000) is within its estimate. The whole card at 67e3558
-   synthesizes to 50,638 LUT4, 6,346 carry cells, 733 LUT RAM cells,
-   44,594 flip-flops, 161 of the 208 EBRs and 124 of the 156 multipliers,
-   and fills 85% of the logic cells after packing. The estimates are not
+   against 7,000) is within its estimate. The whole card at 56c28b9
+   synthesizes to 50,858 LUT4, 6,340 carry cells, 733 LUT RAM cells,
+   46,089 flip-flops, 161 of the 208 EBRs and 124 of the 156 multipliers,
+   and fills 85.7% of the logic cells after packing (run 21). The estimates are not
    design goals, and nothing was padded or cut to meet them.
 2. **Efficiency at higher track counts.** 96.4% at the stated mean of 2
    tracks per sector event, 95.5% at 3 and 94.0% at 4. Tracks within 4 wires
@@ -147,9 +147,9 @@ Missed targets:
    marks does not help (`runs/efficiency/pivot_mark.md`); a finer prediction
    of each layer's wire is the lever, and it is not built.
 
-Failing tests: none known. All 33 top-level runs passed at 085a4d2
-(`make tb-top-full`) and again, built with line coverage, at 5b404da
-(`make coverage`).
+Failing tests: none known. All 33 top-level runs passed at 56c28b9
+(`make tb-top-full`, on a `git archive` copy of its tree) and, built with
+line coverage, at 5b404da (`make coverage`).
 
 Weaknesses found and left in place:
 
@@ -189,22 +189,31 @@ Weaknesses found and left in place:
     the frames still in the receive FIFO. The MAC does no address filtering.
 13. Constraint faults in the planted-fault table are judged by the I/O-ring
     run only, because the constraint check regenerates its own bad cases.
-14. BUSY now leaves straight from its fabric register, so its pad delay is
+14. BUSY leaves straight from its fabric register, so its pad delay is
     bounded by no constraint; the central trigger synchronizes it. The
-    netlist smoke test (`make release-netlist`) was not run again after
-    that change.
+    netlist smoke test passes with it (`runs/release/`, run 5), but sends
+    no hits, so no multiplier product of the netlist is checked.
 15. Line coverage misses whole features that no top-level run drives: the
     MDIO engine (26% of its lines), most register reads of the link,
     fast-control and pattern blocks, the MAC's receive error branches and
     the SRAM buffer's late and unknown records (`runs/coverage/`).
 16. The SRAM buffer alone reaches 160.2 and 157.9 MHz out of context
     (`runs/sram-ooc/`, run 30), short of the 167 MHz that a third of margin
-    over the system clock asks; in the whole card the system clock closed
-    with 4.7% to 6.4% margin on the finished seeds of run 18.
-17. The pattern clock closes with 1.1% margin on seed 1 of run 18 and
-    misses on seed 3 (79.5 MHz), where synthesis shared the table lookups of
-    four fitter multiplier operands and the shared terms were routed between
-    multiplier rows. The fitter's candidate state, fed from the pattern
-    unit's output queue (10.39 ns on seed 2), and its program table, a
-    block RAM read without its output register (11.53 ns on seed 4 of
-    run 17), are the other paths near the limit (`runs/full-pnr/`).
+    over the system clock asks; in the whole card the system clock closes
+    with 2.3% and 6.9% margin on seeds 2 and 3 of run 21 and misses on
+    seed 1 (117.0 MHz, the readout queue into its register slice).
+17. The clocks close with thin margins on the committed seed of run 21:
+    the pattern clock with 0.8% (90.7 MHz; the event builder's segment
+    queue through the handshake into the SRAM buffer's record FIFO and
+    back, 11.03 ns) and the fast-control clock with 6% (the fast-control
+    receiver's message end into the enable of its tag registers, which
+    misses on seed 4 at 95.2 MHz). The system clock misses on seed 4 of
+    run 20 and seed 1 of run 21 on the SRAM buffer's readout queue. Runs 22
+    to 24 tried a register slice on the segment stream, a registered
+    message end, a second readout slice, local reset copies and an
+    unconditional hit-word kind. Run 22 missed the pattern clock on two of
+    its three finished seeds; run 23's two finished seeds reached 114 and
+    117 MHz on the fast-control clock but missed the system clock on other
+    paths, and its committed seed did not finish routing; run 24 had not
+    finished. None was adopted (`runs/full-pnr/`). Most of every path's
+    delay is routing in a card that is 86% full.

@@ -718,3 +718,220 @@ to free the machine for run 18. Run 18's bitstream of seed 2
 packs with `ecppack --compress`.
 
 ![Placement, run 18, seed 2](placement-run18.png)
+
+## Run 19
+
+Run 19 takes the paths left in run 18 one by one. Seeds 1 and 3 of run 18
+ended on the same fitter path: the operand of a basis multiplier was a
+lookup of a constant table by layer, synthesis shared the four tables'
+lookups, and the shared terms were routed between multiplier rows (10.99 and
+12.58 ns). The lookup now runs a stage early into a register next to each
+multiplier, with the same result in the same cycle. On seed 2 the fitter's
+slot state ran through the pattern unit's output queue (10.39 ns), so a
+holding register (`stream_hold`) now sits between the two units. It takes a
+word only while empty, needs no multiplexer, and passes a word every second
+cycle, which is far more than the pattern unit can offer. The flash page's
+block RAM is marked `no_rw_check`, because no read depends on a write of the
+same word in the same cycle, and synthesis drops the 72 flip-flops and
+34 LUTs of its collision logic. The register bus takes the answer's data in
+every cycle (the variant that was held back after run 18).
+
+Synthesis gave 50,790 LUT4, 46,056 flip-flops, 161 EBRs and 124
+multipliers. The work tree was tested in a `git archive` copy first: the CI
+targets passed but `mutation`, which needs a clone, and all 33 top-level
+runs passed.
+
+| Clock | Required | Run 18 seed 2 | Run 18 seed 1 | Run 18 seed 3 | Run 19 seed 2 | Run 19 seed 3 | Run 19 seed 4 |
+|---|---|---|---|---|---|---|---|
+| pattern_clk | 90.0 MHz | 96.3 MHz | 91.0 MHz | 79.5 MHz (fail) | 93.6 MHz | 100.8 MHz | 100.8 MHz |
+| fc_clk_pll | 100.0 MHz | 112.5 MHz | 120.3 MHz | 113.1 MHz | 104.0 MHz | 130.2 MHz | 110.1 MHz |
+| phy_rx_clk | 125.0 MHz | 154.6 MHz | 140.9 MHz | 176.8 MHz | 175.6 MHz | 158.3 MHz | 139.0 MHz |
+| system_clk | 125.0 MHz | 133.1 MHz | 130.9 MHz | 130.9 MHz | 116.9 MHz (fail) | 132.2 MHz | 122.2 MHz (fail) |
+| link clocks, worst | 100.0 MHz | 114.0 MHz | 106.1 MHz | 120.3 MHz | 102.6 MHz | 106.5 MHz | 108.8 MHz |
+
+The pattern clock gained 7 to 21 MHz on the seeds where the fitter path had
+been worst, and no fitter operand is among its worst paths any more. The
+worst pattern path of seed 2 is now in the hit-map builder (a held word into
+a LUT RAM address and the presence check, 10.69 ns with 9.21 ns of routing).
+The system clock missed on two seeds, on paths that run 18 had not shown:
+
+```
+8.55 ns u_core.g_reg_slice[3].u_slice.out_write_data -> u_core.u_flash.step/DI  (seed 2)
+8.30 ns u_core.u_stack.builder.event_ended -> builder.event_mismatch/LSR       (seed 2)
+8.19 ns u_core.u_sram.core.op_is... -> u_core.u_sram.core.segment_full/DI       (seed 4)
+```
+
+The first is the flash updater's decode of a command or reload write,
+which compares the written word and steps the command sequence in the
+cycle that the request leaves the register slice. The third is the SRAM
+buffer's segment space check, a selection of the sector's fill level by the
+operation's sector followed by a comparison on the carry chain. Seed 3
+meets every clock, and the routed-delay and hold check passes on it (hold
+worst slack 0.263 ns, bridge payload 3.342 ns). Seed 1 was still routing
+with about 320 connections left after 98 minutes and was stopped to free the
+machine for run 20.
+
+## Run 20
+
+Run 20 is run 19 with the two system paths of run 19 that were new. The
+flash updater registers its decoded writes of `ADDRESS`, `COMMAND` and
+`RELOAD`, with the written word and the reload key comparison, and acts on
+them in the next cycle; the write's answer does not wait. The SRAM buffer
+registers each sector's near-full flag from its fill level, so the segment
+space check selects a registered bit. The flag equals the old comparison
+on the registered fill level, which already lagged by a cycle. Synthesis
+gave 50,763 LUT4, 46,088 flip-flops, 161 EBRs and 124 multipliers. The tree
+passed CI in a clone (55 of 55 targets) and all 33 top-level runs.
+
+| Clock | Required | Seed 2 | Seed 4 |
+|---|---|---|---|
+| pattern_clk | 90.0 MHz | 91.2 MHz | 93.5 MHz |
+| fc_clk_pll | 100.0 MHz | 129.0 MHz | 112.2 MHz |
+| phy_rx_clk | 125.0 MHz | 147.8 MHz | 154.6 MHz |
+| system_clk | 125.0 MHz | 102.5 MHz (fail) | 96.6 MHz (fail) |
+| link clocks, worst | 100.0 MHz | 112.0 MHz | 120.6 MHz |
+
+Both finished seeds miss the system clock, each on one path:
+
+```
+9.75 ns (7.81 routing) u_stack.builder.event_ended -> builder.event_mismatch/LSR        (seed 2)
+10.36 ns (9.42 routing) u_sram.core.queue_used -> u_readout_slice.skid_data/CE         (seed 4)
+```
+
+The first is the stack's check that an event ended before its length word,
+set in the same cycle as the body word load that it watches; run 19's seed 2
+had shown it at 8.30 ns. The second is the SRAM buffer's readout queue,
+whose valid flag is a comparison of its fill level, routed across the die
+to the register slice that sits at the stack's end. Seed 2's worst pattern
+path is the sector reset from its synchronizer into a fitter's state
+(10.96 ns, 10.02 ns of routing). Seeds 1 and 3 were stopped in routing after
+75 minutes to free the machine, once run 21 had met every clock on two
+seeds.
+
+## Run 21
+
+Run 21 is run 20 with the stack's mismatch flag set from a register: a
+padding word loaded after the event's end sets `pad_loaded`, and
+`event_mismatch` takes it in the next cycle. A load needs the last word
+still unloaded, so the frame cannot end in that cycle, and the frame-end
+update that reads the flag comes at least four cycles later. The stack test
+`mismatch` fails when the flag is cut (the counter reads 1, not 2).
+Synthesis gave 50,858 LUT4, 46,089 flip-flops, 161 EBRs and 124
+multipliers; placement filled 71,702 logic cells (85.7%). All 33 top-level
+runs passed on the tree.
+
+| Clock | Required | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| pattern_clk | 90.0 MHz | 90.7 MHz | 104.3 MHz | 96.5 MHz | 93.3 MHz |
+| fc_clk_pll | 100.0 MHz | 106.0 MHz | 111.4 MHz | 102.8 MHz | 95.2 MHz (fail) |
+| phy_rx_clk | 125.0 MHz | 155.4 MHz | 165.2 MHz | 132.4 MHz | 162.7 MHz |
+| system_clk | 125.0 MHz | 127.9 MHz | 117.0 MHz (fail) | 133.6 MHz | 132.9 MHz |
+| link clocks, worst | 100.0 MHz | 110.2 MHz | 116.8 MHz | 102.8 MHz | 112.3 MHz |
+
+Seeds 2 and 3 meet every clock, and the routed-delay and hold check passes
+on every seed (hold worst slack 0.317 to 0.359 ns, bridge payload 2.554 to
+3.101 ns, Gray pointer bits 5.114 to 6.270 ns). Seed 2:
+
+```
+check_routed_delays: Gray pointer bit: 280 endpoints, worst slack 6.270 ns, 0 over their limit
+check_routed_delays: bridge payload: 554 endpoints, worst slack 2.774 ns, 0 over their limit
+check_routed_delays: LUT RAM FIFO data: 84 endpoints, worst slack 7.430 ns, 0 over their limit
+check_routed_delays: bridge settling: 14 payloads, worst margin 3.579 ns, 0 late
+check_routed_delays: setup between PLL phases: 32 register inputs, worst slack 2.026 ns, 0 violations
+check_routed_delays: hold: 117060 register inputs, worst slack 0.359 ns, 0 violations
+check_routed_delays: PASS
+```
+
+Seed 3 passes with bridge payload slack 3.050 ns, settling margin
+4.228 ns and hold worst slack 0.359 ns. Seed 1 misses the system clock on
+the readout queue of run 20's seed 4 again (8.55 ns, 7.61 ns of routing).
+The margins of the passing seeds are thin on three clocks, each on a path
+that more than one seed shows:
+
+```
+11.03 ns (8.25 routing) u_evb.builder.seg_word -> builder.result_level/DI   pattern, seed 2
+10.50 ns (8.84 routing) u_fc_rx.state -> u_fc_rx.previous_trigger/CE        fast control, seed 4 (fail)
+ 9.73 ns (7.78 routing) receiver.frame_valid -> receiver.hit_kind/LSR       link 2, seed 3
+```
+
+The first runs from the event builder's segment queue through the
+handshake into the SRAM buffer's record FIFO, whose space check and drop
+logic decide `seg_ready`, and back into the builder's queue counters. The
+second is the fast-control receiver's message end: the check byte
+comparison, the receiver state and the command select the enable of the
+24-bit tag registers in one cycle (9.44 ns on seed 2, 9.73 ns on seed 3).
+The third is the link receiver's hit-word kind, which Yosys mapped to a
+set and reset from the framer's decisions together with the reset and
+abort terms. Runs 22 to 24 below tried these paths; none was adopted.
+
+Run 21's RTL is the RTL of commit 56c28b9, the flow ran on a `git archive`
+copy of the work tree that equals it file for file. The bitstream of seed 2
+packs with `ecppack --compress`, and `make release-netlist` passed on the
+run's netlist (`runs/release/`, run 5).
+
+![Placement, run 21, seed 2](placement-run21.png)
+
+## Runs 22 to 24: trials not adopted
+
+Runs 22 to 24 went after the thin margins of run 21. None of them met every
+clock on the committed seed, so their RTL is not in this commit; the
+changes are described here so that they can be made again.
+
+Run 22 is run 21 with a register slice (`stream_slice`) on the segment
+stream between the event builder and the SRAM buffer, for run 21's
+pattern path through that handshake. Synthesis gave 50,819 LUT4 and 46,155
+flip-flops.
+
+Run 23 adds four more changes to run 22. The fast-control receiver
+registers the check byte's comparison and sends each message's pulse a
+cycle later from that register, so that no 24-bit tag register's enable
+depends on the decoder and the receiver state in one cycle. The readout
+stream between the SRAM buffer and the stack passes two register slices
+instead of one. Each sector's fitter and holding register take a copy of
+the sector reset, registered next to them. The link receiver takes the
+hit-word kind in every cycle, without the reset and abort terms, since it
+is read only with the valid flag. The change to the fast-control receiver
+moves one row of the planted-fault table (`M011`, the same fault at the
+moved line). Synthesis gave 50,851 LUT4 and 46,229 flip-flops. The tree
+passed CI in a clone (55 of 55 targets) and all 33 top-level runs, and
+`make release-netlist` passed on its netlist.
+
+Run 24 adds to run 23 a reset copy of each of the SRAM buffer's raw inputs
+in a register of its own: the vector of four copies that run 17 added was
+merged into one register by synthesis (only `g_raw[0]`'s copy is in the
+netlist of run 23), and run 23's seed 3 missed on its fan-out.
+
+| Clock | Required | Run 22 seed 2 | Run 22 seed 3 | Run 22 seed 4 | Run 23 seed 3 | Run 23 seed 4 |
+|---|---|---|---|---|---|---|
+| pattern_clk | 90.0 MHz | 88.3 MHz (fail) | 84.7 MHz (fail) | 96.6 MHz | 95.4 MHz | 95.9 MHz |
+| fc_clk_pll | 100.0 MHz | 112.2 MHz | 107.0 MHz | 115.4 MHz | 114.3 MHz | 116.5 MHz |
+| phy_rx_clk | 125.0 MHz | 176.5 MHz | 175.0 MHz | 151.2 MHz | 148.2 MHz | 143.0 MHz |
+| system_clk | 125.0 MHz | 114.5 MHz (fail) | 122.3 MHz (fail) | 130.4 MHz | 118.6 MHz (fail) | 118.5 MHz (fail) |
+| link clocks, worst | 100.0 MHz | 116.6 MHz | 100.2 MHz | 102.1 MHz | 109.0 MHz | 120.4 MHz |
+
+The worst paths of the failing clocks:
+
+```
+11.32 ns (9.85 routing) u_pattern.engine.drift_valid -> u_pattern.builder.held_layer/CE  run 22 seed 2
+11.81 ns (9.95 routing) u_fitter.u_layers.load_count -> u_layers.lane_swap[2]/CE         run 22 seed 3
+ 8.73 ns (6.89 routing) u_flash.polls -> u_flash.transfer_start/DI                       run 22 seed 2
+ 8.18 ns (6.79 routing) u_sram.core_rst -> u_sram.core.pending_up/LSR                    run 22 seed 3
+ 8.43 ns (7.31 routing) g_raw[0].raw_input.fifo.rd_rst -> g_raw[1].raw_input.word_data/CE  run 23 seed 3
+ 8.44 ns (6.47 routing) u_stack.builder.event_ended -> builder.event_ended/LSR           run 23 seed 4
+```
+
+On the seeds that finished, run 23 lifted the fast-control clock to 114 and
+117 MHz (run 21: 95 to 111 MHz) and the pattern clock to 95 and 96 MHz, and
+no fast-control receiver path remained among the worst. Its system clock
+missed on two paths that the earlier runs had not shown as worst. Seeds 1
+and 2 of run 23 were still routing after 113 minutes, seed 2 with 800 to
+1,000 overused wires that the router did not clear, and were stopped, so
+the committed seed of run 23 has no routed figure. Seed 1 of run 22 was
+stopped in routing. Run 24 had not finished when this record was written.
+
+The paths of all these runs are spread over the event builder, the SRAM
+buffer, the stack, the flash updater, the fitters and the hit-map
+builders, and most of each path's delay is routing (6.5 to 10 ns of 8.2 to
+11.8 ns). A change that removes one path moves the placement of the whole
+card, which is 86% full, and another path of the same length takes its
+place.

@@ -197,13 +197,67 @@ half-written `rtl.vvp` (`build/release/rtl.vvp:24887: syntax error`). The
 planted run was therefore repeated alone, with the same three errors, and
 its time is the one in the table.
 
+## Run 4: netlist smoke test after BUSY left its output register
+
+`make release-netlist` was run again on a `git archive` copy of the RTL that
+run 19 of `runs/full-pnr/` places and routes, with its own build folder. By
+then BUSY left straight from its fabric register, the whole card was built,
+and synthesis kept every unit: 50,790 LUT4, 46,056 TRELLIS_FF, 161 DP16KD and
+124 MULT18X18D. The compile took 27 minutes and the whole target 55 minutes,
+while four place-and-route runs shared the machine. It passed:
+
+```
+Reset            RTL release (us) Netlist release (us)
+fc_rst                     0.355               0.355
+link_rst[0]               13.543              13.523
+pattern_rst                0.701               0.701
+phy_rx_rst                 9.612               9.612
+system_rst                 1.388               1.388
+busy_asserted              0.001                 0.0
+busy_release              49.395              49.395
+comma_lock                 0.393               0.393
+idle_symbols                2975                2975
+decision         0a 0b 0c 02 f0 00 ff 0a 0b 0c 02 f0 00 ff
+decision_delay            96.585              96.585
+compare_runs: PASS, the netlist behaves as the RTL
+release-netlist: PASS
+```
+
+BUSY is now high from the first simulated step in the netlist, from its
+flip-flop's initial value, and from 0.001 us in the RTL. The multiplier
+model ran inside the netlist for the first time, but the links of this test
+carry only idle symbols, so no hit reached a fitter and the products were
+not checked. `release-netlist-plant` was not run again.
+
+## Run 5: netlist smoke test of the committed RTL
+
+`make release-netlist` was run on the netlist of run 21 of `runs/full-pnr/`,
+whose RTL is commit 56c28b9, in a `git archive` copy with its own build
+folder: 50,858 LUT4, 46,089 TRELLIS_FF, 161 DP16KD and 124 MULT18X18D. The
+compile took 38 minutes and the whole target 82 minutes, while up to eight
+place-and-route runs shared the machine. It passed with the figures of
+run 4 (links 1 to 3 release at the same times as link 0):
+
+```
+busy_asserted              0.001                 0.0
+busy_release              49.395              49.395
+decision         0a 0b 0c 02 f0 00 ff 0a 0b 0c 02 f0 00 ff
+decision_delay            96.585              96.585
+compare_runs: PASS, the netlist behaves as the RTL
+release-netlist: PASS
+```
+
+The netlist of run 23, a trial that was not adopted, gave the same table.
+As in run 4, no hit reached a fitter, so the multipliers' products were not
+checked, and `release-netlist-plant` was not run again.
+
 ## Not run or not checked
 
 * The netlist smoke test was not run on the working tree, and the four-state
   run on the working tree (which holds the unfinished SRAM buffer files, not
   yet instantiated) gave the same 14 errors as run 1.
-* No netlist run has simulated a multiplier, because synthesis removes all
-  of them until the segment stream has a consumer.
+* No netlist run has checked a multiplier's product, because the smoke test
+  sends no hits (runs 4 and 5 are the netlists with multipliers in them).
 * The DP16KD model was not compared with the device or with Lattice's model,
   and its 4-bit and 9-bit modes have only run inside the card.
 * Verilator was not tried on the netlist.
