@@ -56,10 +56,13 @@ bench, the routed-delay check on a small two-clock design, the coverage report's
 utility's tests, the four-state run of the whole card in Icarus, and the
 synthesis of the whole card packed for the device by nextpnr's packer
 (`--pack-only`). A CI run of a clean clone at commit
-e27e1d7 took 13 minutes 56 seconds on 15 cores, with all 54 targets passed,
-while three whole-card place-and-route runs shared the machine; the longest
-targets were the packing of the whole card (576 s), the planted-fault table
-judged four rows at a time (452 s) and the top-level testbench (353 s).
+56c28b9 took 22 minutes 55 seconds on 15 cores, with all 55 targets passed,
+while four to six whole-card place-and-route runs and a netlist simulation
+shared the machine; the longest targets were the packing of the whole card
+(944 s), the planted-fault table judged four rows at a time (685 s) and the
+top-level testbench (527 s). The same CI took 13 minutes 56 seconds at
+e27e1d7 with three place-and-route runs beside it; it was not timed on an
+idle machine at 56c28b9.
 
 Targets outside CI:
 
@@ -217,3 +220,6 @@ Weaknesses found and left in place:
     paths, and its committed seed did not finish routing; run 24 had not
     finished. None was adopted (`runs/full-pnr/`). Most of every path's
     delay is routing in a card that is 86% full.
+18. CI took 22 minutes 55 seconds at 56c28b9, over its twenty-minute aim,
+    on a machine shared with four to six place-and-route runs; the packing
+    of the whole card alone took 944 s of it.
