@@ -204,7 +204,11 @@ Weaknesses found and left in place:
     (`runs/sram-ooc/`, run 30), short of the 167 MHz that a third of margin
     over the system clock asks; in the whole card the system clock closes
     with 2.3% and 6.9% margin on seeds 2 and 3 of run 21 and misses on
-    seed 1 (117.0 MHz, the readout queue into its register slice).
+    seed 1 (117.0 MHz, the readout queue into its register slice). The four
+    reset copies of the raw inputs are merged into one register by
+    synthesis (seen in the netlists of runs 21 and 23), so the raw inputs
+    share one reset net; the fix, a single-bit copy per raw input, was
+    tried only in run 24.
 17. The clocks close with thin margins on the committed seed of run 21:
     the pattern clock with 0.8% (90.7 MHz; the event builder's segment
     queue through the handshake into the SRAM buffer's record FIFO and
