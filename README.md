@@ -221,9 +221,12 @@ Weaknesses found and left in place:
     unconditional hit-word kind. Run 22 missed the pattern clock on two of
     its three finished seeds; run 23's two finished seeds reached 114 and
     117 MHz on the fast-control clock but missed the system clock on other
-    paths, and its committed seed did not finish routing; run 24 had not
-    finished. None was adopted (`runs/full-pnr/`). Most of every path's
-    delay is routing in a card that is 86% full.
+    paths, and its committed seed did not finish routing. Run 24 met every
+    clock on seeds 1 and 4 (fast control 122.9 and 128.4 MHz) and missed
+    the system clock on seed 3, but its committed seed was still routing,
+    with about 77,000 overused wires, when the record was written. None
+    was adopted (`runs/full-pnr/`). Most of every path's delay is routing
+    in a card that is 86% full.
 18. CI took 22 minutes 55 seconds at 56c28b9, over its twenty-minute aim,
     on a machine shared with four to six place-and-route runs; the packing
     of the whole card alone took 944 s of it.

@@ -927,7 +927,29 @@ missed on two paths that the earlier runs had not shown as worst. Seeds 1
 and 2 of run 23 were still routing after 113 minutes, seed 2 with 800 to
 1,000 overused wires that the router did not clear, and were stopped, so
 the committed seed of run 23 has no routed figure. Seed 1 of run 22 was
-stopped in routing. Run 24 had not finished when this record was written.
+stopped in routing.
+
+Run 24 (synthesis 50,874 LUT4, 46,232 flip-flops) met every clock on seeds
+1 and 4, with the routed-delay and hold check passing on both (run by hand
+on the two seeds: hold worst slack 0.317 ns, bridge payload 2.759 and
+2.598 ns, 281 Gray pointer bits with 6.092 and 5.527 ns), and missed the
+system clock on seed 3:
+
+| Clock | Required | Run 24 seed 1 | Run 24 seed 3 | Run 24 seed 4 |
+|---|---|---|---|---|
+| pattern_clk | 90.0 MHz | 100.5 MHz | 92.2 MHz | 93.4 MHz |
+| fc_clk_pll | 100.0 MHz | 122.9 MHz | 115.9 MHz | 128.4 MHz |
+| phy_rx_clk | 125.0 MHz | 170.2 MHz | 165.1 MHz | 163.1 MHz |
+| system_clk | 125.0 MHz | 139.7 MHz | 115.0 MHz (fail) | 130.4 MHz |
+| link clocks, worst | 100.0 MHz | 117.2 MHz | 117.3 MHz | 123.2 MHz |
+
+Seed 3 misses on an SRAM buffer writer's held word into its header flag
+(8.69 ns, 6.87 ns of routing). The committed seed 2 was still routing after
+65 minutes with about 77,000 overused wires, as run 23's seed 2 had been,
+and had no result when this record was written. The fast-control clock
+reached 116 to 128 MHz on every finished seed of run 24, against 95 to
+111 MHz in run 21. Run 24 is not adopted, because its committed seed has no
+routed result; its netlist smoke test was still compiling.
 
 The paths of all these runs are spread over the event builder, the SRAM
 buffer, the stack, the flash updater, the fitters and the hit-map
