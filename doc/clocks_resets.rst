@@ -80,6 +80,9 @@ Clocks
      - The RGMII IDDRX1F, MAC receive, the write side of the receive FIFO,
        block 10 and the far half of its bridge
 
+Each input clock (``osc_25m``, the fast-control clock, the four link clocks
+and ``rgmii_rxc``) may be up to ±100 ppm from its nominal frequency.
+
 Place and route of the whole card uses ten global clock nets (DCCA 10 of 56
 in run 21 of the full place-and-route record). The slower clocks that leave
 the card are made in the fabric: the flash clock (15.625 MHz on CCLK
@@ -301,8 +304,9 @@ the "Resets" subsections of each unit. The table gives what you see.
        serializer are cleared, so tags queued at the reset get no decision.
        The message FIFO toward the SRAM buffer is flushed, so events lose
        their trigger or decision and expire.
-     - BUSY is asserted during the reset and until the receiver has trained
-       again (about 49 us), and a trigger sent in that time is lost. The
+     - While the clock is stopped BUSY keeps its level. It is asserted once
+       the clock returns, until the receiver has trained again (about 49 us),
+       and a trigger sent in that time is lost. The
        decision link finishes the decision on the line and then sends K28.5
        with its running disparity kept. Block 5 answers with an error,
        its counters restart at 0 and ``DECISION_MIN_SEGMENTS`` returns to 1.

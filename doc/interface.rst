@@ -747,7 +747,7 @@ domain's reset (``DOMAIN_RESET`` bit 4, or PLL_LR or PLL_UR unlocked).
      - ``RESTART_COUNT``
      - R
      - 0
-     - Issued-list restarts (aborts and gaps)
+     - Issued-list restarts (aborts and gaps). The start-up flush counts one.
      - A
    * - 0x014
      - ``FORCED_MISSING_COUNT``
@@ -874,8 +874,10 @@ as zero.
      - ``TIMEOUTS``
      - R
      - 0
-     - Raw headers dropped after 16 us without their trigger. Segment and
-       result records dropped the same way are not counted.
+     - Raw headers dropped without their trigger after the time-out wait of
+       the specification (section "SRAM raw-event buffer", "Where requests meet"),
+       about 22 us. Segment and result records dropped the same way are not
+       counted.
      - A
    * - 0x080
      - ``RAW_SPACE_BUSY``
@@ -966,8 +968,8 @@ Raw record of a tag older than every  Dropped at once and counted in ``LATE``
 tag that its sector still owes
 Raw record of a tag newer than the    The records that the sector still owes are
 newest trigger                        closed as missing, as for a skipped tag. The
-                                      writer then waits 16 us for the trigger,
-                                      drops the record and counts it in
+                                      writer then waits about 22 us for the
+                                      trigger and drops the record, counted in
                                       ``TIMEOUTS``.
 Accept or reject while every event    Counted in ``UNKNOWN``, whatever its tag
 in the ring has its decision

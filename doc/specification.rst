@@ -555,7 +555,8 @@ follows the specification sections "Sub-event framing", "Structure check" and
   ``code_error`` and count 0, and the rest up to K29.7 is skipped. The hit FIFO
   word has no other field that can mark the tag as unknown.
 * A control word inside the header closes the sub-event without any FIFO
-  word and is counted in ``structure_error_count``.
+  word and is counted in ``structure_error_count``. The next tag is compared
+  with the last header 1 received.
 
 The framer writes a HEADER only when at least eight words of the FIFO are
 free, and a HIT only under the same condition, otherwise it sets
@@ -576,7 +577,8 @@ Raw stream
 Every sub-event also leaves on the raw stream as header 0, header 1, the hits
 up to 1,000 and the trailer, with ``raw_sop`` on the first word and ``raw_eop``
 on the last. A sub-event cut by a loss of alignment or a missing trailer ends
-at the last word received. The raw stream does not depend on the hit FIFO and
+at the last word received. A sub-event closed at its header by a code error
+ends after header 1. The raw stream does not depend on the hit FIFO and
 has no ready input. A reset of the link domain cuts it without ``raw_eop``.
 
 Delay line figures
@@ -734,7 +736,9 @@ Output                Meaning
                       exist (only K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7
                       do). The byte is then coded as data.
 ``code_error``        The decoder's code group is not in the code table at either
-                      disparity. ``rd_out`` follows the group's own disparity.
+                      disparity. ``rd_out`` is positive when the group has more
+                      ones than zeros, negative when fewer, and ``rd_in`` when
+                      balanced.
 ``disparity_error``   The group is in the table only for the other disparity.
                       The data is decoded and ``rd_out`` is the disparity after
                       that group.
@@ -2555,10 +2559,12 @@ pattern         Power-on, PLL_LR or PLL_UR       Builders, engines, fitters and 
                                                  counted.
 fast control    Power-on, PLL_UR unlocked,       The tag queue is cleared, so tags
                 fast-control clock stopped       queued at the reset get no decision.
-                                                 BUSY is asserted during the reset
-                                                 and until the receiver has trained
-                                                 again (about 49 µs), and a trigger
-                                                 sent in that time is lost. The
+                                                 While the clock is stopped BUSY
+                                                 keeps its level. It is asserted
+                                                 once the clock returns, until the
+                                                 receiver has trained again (about
+                                                 49 µs), and a trigger sent in that
+                                                 time is lost. The
                                                  decision link finishes the decision
                                                  on the line and sends idle commas,
                                                  with no code error. The tag FIFO
@@ -3365,7 +3371,8 @@ sector), split into a raw area and a segment area. Both are circular buffers
 that are written in tag order and freed in tag order, so an event's place in
 an area follows from the lengths of the events before it. The descriptor
 keeps only the lengths, and the free and readout logic keeps one running
-pointer per area.
+pointer per area. Each area starts at offset 0 after configuration and after a
+system reset.
 
 ===============  ==================  ==============  ===============================================
 Area             Offset in sector    Words           Holds
@@ -3510,10 +3517,17 @@ Where requests meet
 ======================================  ====================================================
 Requests                                Outcome
 ======================================  ====================================================
-A raw header before its trigger         The writer asks again every 32 cycles. After 64
-                                        tries (16 us) it drops the record and counts a
-                                        time-out. A header older than the newest tag is
-                                        dropped at once as late.
+A raw header before its trigger         The writer asks again 32 cycles after each
+                                        answer. After 64 tries, about 22 us after the
+                                        sub-event's K27.7 on an otherwise idle buffer,
+                                        it drops the record and counts a time-out. The
+                                        engine serves the other writers, messages and
+                                        frees between the tries, which can stretch a try
+                                        to about 94 cycles, so the drop comes at most
+                                        about 48 us after the header (derived from the
+                                        engine's order of service, not measured). A
+                                        header older than the newest tag is dropped at
+                                        once as late.
 A result or segment before its trigger  The same wait and time-out on the record path.
 The 1 ms rule and a record being        The record is cut at the words written, truncated
 written                                 and late, and the event waits for the cut.
@@ -3596,7 +3610,8 @@ start. A readout record in progress is cut without ``ro_last``, and the
 Ethernet unit, reset with it, drops it. BUSY is asserted during the reset by
 the event builder. After the release the ring starts at the first trigger
 that arrives. Raw and result records of older tags are dropped, as late when
-a newer tag is already in the ring and after the 16 us wait otherwise, and
+a newer tag is already in the ring and after the time-out wait ("Where requests
+meet") otherwise, and
 sectors that send nothing for a new tag are recorded as missing.
 
 A reset of link n alone flushes that raw FIFO. The system side sees the
@@ -3892,8 +3907,8 @@ FIFO drops      No room when the delimiter arrives, or a system     None at the 
                 reset flushes the FIFO during the frame             removes what was written
 RX_ER           RX_ER during the carrier                            Up to the FCS, good low
 Length errors   Under 64 or over 1,522 bytes with the FCS, or no    Up to the FCS, good low. A long frame
-                delimiter (another byte before 0xD5, or RX_DV       is cut after 1,518 words
-                falling first)
+                delimiter (another byte before 0xD5, or RX_DV       is cut after 1,518 words. A carrier
+                falling first)                                      without a delimiter writes no word.
 CRC errors      Wrong CRC                                           Up to the FCS, good low
 Good frames     Every other frame                                   Up to the FCS, good high
 ==============  ==================================================  ====================================
