@@ -272,6 +272,9 @@ What each domain reset does
 No port accepts a transfer while the logic behind it is in reset, and a
 crossing FIFO holds both its sides until both are out of reset. A FIFO
 reset is a flush, which the side that keeps running sees as an abort. The
+flush request of a FIFO and the aligned flags of the receivers are set by
+the reset itself, so a reset whose clock has stopped (a link, RXC or the
+fast-control clock) reaches the running side without an edge of that clock. The
 full rules for each unit are in the specification, sections "Resets" and
 the "Resets" subsections of each unit. The table gives what you see.
 
@@ -289,7 +292,8 @@ the "Resets" subsections of each unit. The table gives what you see.
        event builder and its raw record as truncated in the SRAM buffer.
        The other sectors are not touched.
      - Block n + 1 answers with an error and its counters restart at 0.
-       ``led[2]`` goes off.
+       Bit n of ``STATUS`` in block 0 (link n aligned) clears and ``led[2]``
+       goes off at once, also with the link clock stopped.
    * - Pattern
      - Hit-map builders, engines, fitters and the event builder restart
        empty. The hit FIFOs, the tag and result FIFOs and the record FIFO
@@ -338,11 +342,12 @@ Fast-control Reset message and reload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Reset message (K28.6) on the fast-control link resets no domain. The
-fast-control receiver only forgets the previous trigger tag, so the next
-trigger is not counted in ``TAG_ORDER_COUNT``. Tags already queued keep
-their decisions, and the ``reset_valid`` output of the receiver is not
-connected. What it means for the SRAM buffer is in the interface
-specification, section "Where requests meet on one resource".
+fast-control receiver forgets the previous trigger tag, so the next trigger
+is not counted in ``TAG_ORDER_COUNT``, and tags already queued keep their
+decisions. The message also goes to the SRAM buffer with the triggers,
+accepts and rejects, and the buffer takes every later tag as newer than the
+events that it still holds (interface specification, section "Where
+requests meet on one resource").
 
 A write of the reload key to ``RELOAD`` of block 11 pulls ``reload_n``
 (PROGRAMN) low 1 ms later. The device then configures again from the flash,

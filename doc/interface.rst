@@ -458,7 +458,7 @@ Block 0, card
      - image
      - Image identifier, set when the image is built: 0x4854 in bits 31:16,
        the release number in bits 15:8 (major) and 7:0 (minor), so release
-       1.0 reads 0x48540100
+       1.1 reads 0x48540101
    * - 0x004
      - ``SCRATCH``
      - RW
@@ -964,8 +964,9 @@ Record or decision                    Outcome
 Raw, result or segment record of an   Dropped and counted in ``LATE``. An accepted
 event that was read out, freed or     event closed by the 1 ms rule is read out with
 closed by the 1 ms rule               its 1 ms flag set and the sector missing.
-Raw record of a tag older than every  Dropped at once and counted in ``LATE``
-tag that its sector still owes
+Raw record of a tag older than every  Dropped at once and counted in ``LATE``.
+tag that its sector still owes        Tags after a Reset message are newer than
+                                      every event triggered before it.
 Raw record of a tag newer than the    The records that the sector still owes are
 newest trigger                        closed as missing, as for a skipped tag. The
                                       writer then waits about 22 us for the
@@ -1297,15 +1298,17 @@ reset plan gives what each reset does.
        gets exactly one decision. The Reset only restarts the tag-order check,
        so the first trigger after it is not counted in ``TAG_ORDER_COUNT``.
    * - SRAM buffer
-     - Accepts and rejects of a new tag sequence while events of the old one
-       still wait for their decision
-     - Not defined. The buffer matches decisions, and raw records, by tag
-       value in serial arithmetic modulo 2^24. A decision for a new tag that
-       compares as older than a waiting event is dropped and counted in
-       ``LATE``, and its event is later freed without readout. One that
-       compares as newer passes over the waiting events, which are then freed
-       without readout and counted in ``EXPIRED``. Send the Reset only after
-       every event of the old sequence has had its accept or reject.
+     - Records and decisions of a new tag sequence, after a Reset message,
+       while events of the old one are still in the ring
+     - Every record and decision that follows the Reset is taken as newer
+       than every old event, whatever its tag value. A raw, result or segment
+       record of the new sequence closes the old slots of its sector that are
+       still open as missing, and a raw header that comes before its trigger
+       waits for it. A decision of the new sequence passes over old events
+       without a decision, which are then freed without readout and counted
+       in ``EXPIRED``. Send the Reset only after every event of the old
+       sequence has had its accept or reject, because an old event that still
+       waits for one is lost this way.
    * - SRAM buffer
      - An accept and a reject for the same tag
      - The first one to arrive decides the event. The second is dropped and

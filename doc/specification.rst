@@ -161,7 +161,9 @@ Reset     K28.6    Restart the tag sequence. The tag field is ignored.
 Trigger tags increase by one per trigger, modulo 2^24. A trigger whose tag
 is not one above the previous trigger is still queued, and counted. Reset
 means that the next trigger starts a new sequence and is not counted as out
-of order. Tags already queued still get their decisions. A message with a
+of order. Tags already queued still get their decisions. The SRAM buffer takes
+every tag after a Reset as newer than the events triggered before it (section
+"SRAM raw-event buffer", "Event order"). A message with a
 wrong check byte, a code error or a control symbol in a data position is
 dropped and counted. Triggers are at least 0.5 µs apart.
 
@@ -355,7 +357,9 @@ Port                          Dir    Domain     Meaning
 ``raw_valid``                 out    link       Raw sub-event word valid (no back-pressure)
 ``raw_sop``, ``raw_eop``      out    link       First and last word of a sub-event
 ``raw_data[31:0]``            out    link       Header 0, header 1, hits, trailer
-``aligned``                   out    link       Lanes locked, deskewed and verified
+``aligned``                   out    link       Lanes locked, deskewed and verified.
+                                                Cleared by ``rst`` at once, without a
+                                                clock edge
 ``realign_count[15:0]``       out    link       Losses of alignment, wraps
 ``code_error_count[15:0]``    out    link       Lane symbols with a code or disparity
                                                 error or a misplaced-comma mark while
@@ -542,10 +546,11 @@ follows the specification sections "Sub-event framing", "Structure check" and
   the next sub-event.
 * A body word with an error, or with a K code in some lanes only, is kept as
   a hit and sets ``code_error``. An error in the K27.7 or K29.7 word also sets
-  ``code_error`` in its sub-event.
-* The next sub-event is checked for tag order only when the one before closed
-  without ``code_error``, because a tag with a flipped bit can pass as valid
-  symbols when its disparity error shows later.
+  ``code_error`` in its sub-event. An error in the K27.7 word only flags the
+  sub-event, which is received in full.
+* The next sub-event is checked for tag order only when the one before had no
+  error after its K27.7 word, because a tag with a flipped bit can pass as
+  valid symbols when its disparity error shows later.
 * ``size_mismatch`` is set when the hits received or the trailer count differ
   from the header size.
 * Hits past 1,000 are counted but dropped, and set ``oversized``. The END count
@@ -649,7 +654,8 @@ Port                               Dir    Meaning
 ``reject_valid``,                  out    One-cycle pulse with the rejected tag
 ``reject_tag[23:0]``
 ``reset_valid``                    out    One-cycle pulse on a reset message
-``aligned``                        out    Delay trained and symbols locked
+``aligned``                        out    Delay trained and symbols locked, low
+                                          at once while ``rst`` is asserted
 ``realign_count[15:0]``            out    Losses of alignment
 ``code_error_count[15:0]``         out    Symbols with a code or disparity error
 ``message_error_count[15:0]``      out    Messages dropped: wrong check byte, code
@@ -788,7 +794,9 @@ cycles of the other clock. Both read 0 while a flush is in progress.
 A reset on either side flushes the FIFO:
 
 #. The side in reset drops ``wr_ready`` or ``rd_valid`` at once and raises its
-   flush request.
+   flush request. The request is set by the reset itself, not on a clock
+   edge, so the other side sees the flush also when the clock of the side in
+   reset has stopped.
 #. The other side sees the request two to three of its own cycles later. It
    gives a one-cycle ``wr_abort`` or ``rd_abort``, clears its pointer, stops
    transfers and acknowledges.
@@ -3498,6 +3506,13 @@ These rules hold in normal operation:
 * Accept and reject messages are matched at the decision cursor. A newer tag
   passes over an event that got no decision. Decisions come in tag order, so
   that event can never be decided, and it is freed without readout.
+* A Reset message starts a new tag sequence. Every raw record, result,
+  segment and decision that reaches the engine after it is taken as newer
+  than each event triggered before it, whatever its tag value, until the head
+  has freed those events. The newest tag is unknown until the first trigger
+  of the new sequence. A record of the new sequence that finds its cursor on
+  an older event therefore closes that slot as missing and moves on, and one
+  that comes before its trigger waits for it.
 * Only the head is ever resolved, so events are read out and freed in tag
   order. The head is read out when it is accepted and all eight of its
   records are closed, and freed when it is rejected and closed, or when it
@@ -3526,8 +3541,8 @@ A raw header before its trigger         The writer asks again 32 cycles after ea
                                         to about 94 cycles, so the drop comes at most
                                         about 48 us after the header (derived from the
                                         engine's order of service, not measured). A
-                                        header older than the newest tag is dropped at
-                                        once as late.
+                                        header older than the newest tag of its sequence
+                                        is dropped at once as late.
 A result or segment before its trigger  The same wait and time-out on the record path.
 The 1 ms rule and a record being        The record is cut at the words written, truncated
 written                                 and late, and the event waits for the cut.

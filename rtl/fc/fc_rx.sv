@@ -92,7 +92,8 @@ module fc_rx
   logic                               after_known;
   logic                               after_half;
 
-  assign aligned = state == LOCKED;
+  // Drop the aligned flag with the reset itself, which may come from a stopped clock
+  assign aligned = state == LOCKED && !rst;
 
   // Train the delay on idle commas: find where the data edge crosses a sample,
   // then sample with the other clock edge at that delay.

@@ -5,7 +5,9 @@ module cdc_fifo #(
   parameter int DEPTH_LOG2 = 9
 ) (
   input  logic                  wr_clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                  wr_rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                  wr_valid,
   input  logic [WIDTH-1:0]      wr_data,
   output logic                  wr_ready,
@@ -13,7 +15,9 @@ module cdc_fifo #(
   output logic [DEPTH_LOG2:0]   wr_level,
 
   input  logic                  rd_clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                  rd_rst,
+  /* verilator lint_on SYNCASYNCNET */
   output logic                  rd_valid,
   output logic [WIDTH-1:0]      rd_data,
   input  logic                  rd_ready,
@@ -96,8 +100,9 @@ module cdc_fifo #(
   assign wr_level = wr_hold ? '0 : wr_used;
   assign wr_abort = rd_request_at_wr && !rd_request_at_wr_last && !wr_rst;
 
-  always_ff @(posedge wr_clk) begin
-    rd_request_at_wr_last <= rd_request_at_wr;
+  // Raise the flush request at once on a reset, so that the read side sees the flush also
+  // when the write clock has stopped and the reset has no edge to act on
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       wr_flush_request <= 1'b1;
       wr_flush_ack <= 1'b0;
@@ -105,6 +110,10 @@ module cdc_fifo #(
       if (rd_ack_at_wr) wr_flush_request <= 1'b0;
       wr_flush_ack <= rd_request_at_wr;
     end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    rd_request_at_wr_last <= rd_request_at_wr;
     if (wr_rst || rd_request_at_wr) begin
       wr_pointer <= '0;
       wr_gray <= '0;
@@ -122,8 +131,8 @@ module cdc_fifo #(
   assign rd_level = rd_hold ? '0 : rd_available + POINTER_BITS'(rd_holding_word);
   assign rd_abort = wr_request_at_rd && !wr_request_at_rd_last && !rd_rst;
 
-  always_ff @(posedge rd_clk) begin
-    wr_request_at_rd_last <= wr_request_at_rd;
+  // Likewise for a reset of the read side whose clock has stopped
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
       rd_flush_request <= 1'b1;
       rd_flush_ack <= 1'b0;
@@ -131,6 +140,10 @@ module cdc_fifo #(
       if (wr_ack_at_rd) rd_flush_request <= 1'b0;
       rd_flush_ack <= wr_request_at_rd;
     end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    wr_request_at_rd_last <= wr_request_at_rd;
     if (rd_rst || wr_request_at_rd) begin
       rd_pointer <= '0;
       rd_gray <= '0;

@@ -15,7 +15,9 @@ module link_rx
   parameter logic DELAY_UP = 1'b0
 ) (
   input  logic            clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic            rst,
+  /* verilator lint_on SYNCASYNCNET */
 
   // Lanes from the I/O shell
   input  logic [3:0][3:0] lane_q,
@@ -374,7 +376,6 @@ module link_rx
 
     if (rst) begin
       state <= SCAN_LOAD;
-      aligned <= 1'b0;
       delay_taps <= '0;
       timer <= '0;
     end else begin
@@ -496,7 +497,6 @@ module link_rx
             queue_flush <= 4'b1111;
             state <= LOCK_WAIT;
           end else if (word_valid && word_aligned) begin
-            aligned <= 1'b1;
             state <= ALIGNED;
           end
         end
@@ -504,7 +504,6 @@ module link_rx
         default: begin
           if (lost) begin
             realign_step <= 1'b1;
-            aligned <= 1'b0;
             state <= SCAN_LOAD;
           end
         end
@@ -515,6 +514,18 @@ module link_rx
       realign_count <= '0;
     else if (realign_step)
       realign_count <= realign_count + 1'b1;
+  end
+
+  // Clear the aligned flag at once on a reset, because the reset of a link whose clock
+  // stopped has no clock edge to act on, and the status, the light and the SRAM buffer read the flag
+  logic align_gain;
+
+  assign align_gain = state == VERIFY && !lock_over && word_valid && !word_split && word_aligned;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) aligned <= 1'b0;
+    else if (align_gain) aligned <= 1'b1;
+    else if (lost) aligned <= 1'b0;
   end
 
   // Count symbol errors while the lanes are locked
@@ -535,6 +546,7 @@ module link_rx
   subevent_status_t   flags;
   logic [15:0]        size;
   logic               previous_known;
+  logic               tag_doubt;
   logic [15:0]        hits_received;
   logic               hits_full;
   logic               held_valid;
@@ -599,6 +611,7 @@ module link_rx
     logic [15:0]      next_hits;
     logic             next_held_valid;
     logic             next_open;
+    logic             next_doubt;
     logic             close;
     logic             counted;
     logic             write_hit;
@@ -613,6 +626,7 @@ module link_rx
     next_hits = hits_received;
     next_held_valid = held_valid;
     next_open = subevent_open;
+    next_doubt = tag_doubt;
     close = 1'b0;
     counted = 1'b0;
     write_hit = 1'b0;
@@ -658,7 +672,10 @@ module link_rx
             size <= frame_word[31:16];
             raw_push = 1'b1;
             raw_first = 1'b1;
-            if (frame_error || frame_any_k) next_flags.code_error = 1'b1;
+            if (frame_error || frame_any_k) begin
+              next_flags.code_error = 1'b1;
+              next_doubt = 1'b1;
+            end
             next_frame = FRAME_HEADER1;
           end
         end
@@ -671,15 +688,19 @@ module link_rx
             raw_push = 1'b1;
             if (previous_known && frame_tag_skip != 2'b00)
               next_flags.tag_order = 1'b1;
-            if (frame_error || frame_any_k) next_flags.code_error = 1'b1;
+            if (frame_error || frame_any_k) begin
+              next_flags.code_error = 1'b1;
+              next_doubt = 1'b1;
+            end
             expected_tag <= frame_word[23:0] + 1'b1;
-            previous_known <= !next_flags.code_error;
+            previous_known <= !next_doubt;
             if (!dropping && room_for_two) begin
               write_header = 1'b1;
               next_open = 1'b1;
             end
-            // Close a sub-event with a corrupt header at once
-            if (next_flags.code_error) begin
+            // Close a sub-event with a corrupt header at once. An error in its K27.7 word
+            // only flags it, because the marker carries nothing that the header needs.
+            if (next_doubt) begin
               close = 1'b1;
               next_frame = FRAME_SKIP;
             end else begin
@@ -692,7 +713,10 @@ module link_rx
           if (frame_end) begin
             // The word before K29.7 is the trailer
             if (!held_valid) next_flags.missing_trailer = 1'b1;
-            if (frame_error) next_flags.code_error = 1'b1;
+            if (frame_error) begin
+              next_flags.code_error = 1'b1;
+              next_doubt = 1'b1;
+            end
             if (held_valid) begin
               raw_push = 1'b1;
             end
@@ -706,7 +730,10 @@ module link_rx
           end else begin
             next_held_valid = 1'b1;
             held_word <= frame_word;
-            if (frame_error || frame_any_k) next_flags.code_error = 1'b1;
+            if (frame_error || frame_any_k) begin
+              next_flags.code_error = 1'b1;
+              next_doubt = 1'b1;
+            end
           end
         end
       endcase
@@ -727,6 +754,7 @@ module link_rx
       held_valid <= 1'b0;
       subevent_open <= 1'b0;
       previous_known <= 1'b0;
+      tag_doubt <= 1'b0;
       dropping <= 1'b0;
       hits_full <= 1'b0;
       end_owed <= 1'b0;
@@ -769,18 +797,20 @@ module link_rx
       if (start) begin
         flags <= '0;
         flags.code_error <= frame_error;
+        tag_doubt <= 1'b0;
         hits_received <= '0;
         hits_full <= 1'b0;
         held_valid <= 1'b0;
         dropping <= 1'b0;
       end else begin
         flags <= next_flags;
+        tag_doubt <= next_doubt;
         hits_received <= next_hits;
         if (counted) hits_full <= hits_received >= 16'(MAX_SUBEVENT_HITS - 1);
       end
-      // Check the next tag only against a sub-event received without a code error,
-      // because a corrupt tag can pass as valid symbols when the error shows later
-      if (!framer_on || (close && next_flags.code_error)) previous_known <= 1'b0;
+      // Check the next tag only against a sub-event received without a code error after
+      // its K27.7, because a corrupt tag can pass as valid symbols when the error shows later
+      if (!framer_on || (close && next_doubt)) previous_known <= 1'b0;
 
       // The pattern side was reset and the FIFO flushed, so drop words until the next header
       if (hit_abort) begin

@@ -40,7 +40,7 @@ package sys_pkg;
 
   // Fast-control message, fast-control domain to system domain
   typedef struct packed {
-    fc_command_t command;   // 25:24, FC_TRIGGER, FC_ACCEPT or FC_REJECT
+    fc_command_t command;   // 25:24
     tag_t        tag;
   } fc_message_t;
 

@@ -155,6 +155,9 @@ module sram_core
   logic [10:0]   ring_level;
   tag_t          newest_tag;
   logic          newest_valid;
+  ring_pointer_t sequence_start;
+  logic          sequence_old;
+  logic          sequence_restart;
   logic [10:0] pending [S];
 
   assign ring_level = write_pointer - head;
@@ -284,6 +287,8 @@ module sram_core
   logic [1:0]           op_sector_next;
   logic [RING_LOG2-1:0] op_index;
   logic [RING_LOG2-1:0] pick_index;
+  ring_pointer_t        pick_pointer;
+  ring_pointer_t        op_pointer;
   fc_message_t          op_message;
   tag_t                 op_tag;
   logic [9:0]           op_length;
@@ -403,12 +408,13 @@ module sram_core
   // so the index is the same as one formed in the read cycle.
   always_comb begin
     case (pick_op)
-      OP_ALLOC: pick_index = write_pointer[RING_LOG2-1:0];
-      OP_DECIDE: pick_index = decision_cursor[RING_LOG2-1:0];
-      OP_RAW_OPEN, OP_RAW_CLOSE, OP_DOWN_STEP: pick_index = raw_cursor[pick_sector][RING_LOG2-1:0];
-      OP_SEGMENT, OP_RESULT: pick_index = result_cursor[pick_sector][RING_LOG2-1:0];
-      default: pick_index = head[RING_LOG2-1:0];
+      OP_ALLOC: pick_pointer = write_pointer;
+      OP_DECIDE: pick_pointer = decision_cursor;
+      OP_RAW_OPEN, OP_RAW_CLOSE, OP_DOWN_STEP: pick_pointer = raw_cursor[pick_sector];
+      OP_SEGMENT, OP_RESULT: pick_pointer = result_cursor[pick_sector];
+      default: pick_pointer = head;
     endcase
+    pick_index = pick_pointer[RING_LOG2-1:0];
   end
 
   assign ring_read = stage == E_READ;
@@ -422,11 +428,22 @@ module sram_core
   logic           age_force;
   logic           age_expire;
 
+  // Mark an event triggered before the last Reset message. Every tag that reaches the
+  // engine after the Reset belongs to the new sequence and is newer than such an event,
+  // whatever its value.
+  logic          entry_old;
+  ring_pointer_t old_distance;
+
+  assign old_distance = sequence_start - op_pointer;
+
   always_ff @(posedge clk) begin
-    if (stage == E_LOAD) d <= ring_q;
+    if (stage == E_LOAD) begin
+      d <= ring_q;
+      entry_old <= sequence_old && old_distance != '0 && old_distance <= ($bits(ring_pointer_t))'(RING);
+    end
     if (stage == E_COMPARE) begin
-      tag_equal <= d.tag == op_tag;
-      tag_ahead <= tag_newer(op_tag, d.tag);
+      tag_equal <= d.tag == op_tag && !entry_old;
+      tag_ahead <= tag_newer(op_tag, d.tag) || entry_old;
       newest_ahead <= tag_newer(op_tag, newest_tag);
       age_force <= 14'(now_us - d.stamp) >= 14'(FORCE_US);
       age_expire <= 14'(now_us - d.stamp) >= 14'(EXPIRE_US);
@@ -567,6 +584,7 @@ module sram_core
     ring_write <= 1'b0;
     pending_up <= '0;
     pending_down <= '0;
+    sequence_restart <= 1'b0;
 
     if (rst) begin
       stage <= E_IDLE;
@@ -611,7 +629,11 @@ module sram_core
           end
         end
 
-        op_is[OP_SKIP_MESSAGE]: ;
+        // Start a new tag sequence on a Reset: no trigger of it has come yet
+        op_is[OP_SKIP_MESSAGE]: if (op_message.command == FC_RESET) begin
+          newest_valid <= 1'b0;
+          sequence_restart <= 1'b1;
+        end
 
         op_is[OP_DECIDE]: begin
           if (message_at_end) begin
@@ -786,6 +808,7 @@ module sram_core
         op_is <= OPS'(1) << pick_op;
         op_sector <= pick_sector;
         ring_read_index <= pick_index;
+        op_pointer <= pick_pointer;
         op_message <= message_word;
         if (pick_op == OP_RAW_OPEN || pick_op == OP_RAW_CLOSE) raw_turn <= pick_raw_turn;
         if (pick_op == OP_DOWN_STEP) down_turn <= pick_down_turn;
@@ -849,6 +872,20 @@ module sram_core
     end
 
     if (!rst && readout_finished) free_pending <= 1'b1;
+  end
+
+  // Keep where the new sequence starts until the head has freed every event before it.
+  // The engine moves no pointer in the write cycle of a message, which takes the restart.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sequence_old <= 1'b0;
+      sequence_start <= '0;
+    end else if (sequence_restart) begin
+      sequence_old <= head != write_pointer;
+      sequence_start <= write_pointer;
+    end else if (head == sequence_start) begin
+      sequence_old <= 1'b0;
+    end
   end
 
   // SRAM command arbiter: raw writes, then segment writes, then readout reads.

@@ -4,7 +4,7 @@ module card_core
   import card_pkg::*;
   import sys_pkg::*;
 #(
-  parameter logic [31:0] IMAGE_ID = 32'h4854_0100
+  parameter logic [31:0] IMAGE_ID = 32'h4854_0101
 ) (
   // Sector links from the I/O shell
   input  logic [3:0]            link_clk,
@@ -283,6 +283,7 @@ module card_core
   logic [23:0] accept_tag;
   logic        reject_valid;
   logic [23:0] reject_tag;
+  logic        reset_valid;
   logic        fc_aligned;
   logic        fc_sample_select;
   logic [6:0]  fc_delay_taps;
@@ -299,7 +300,7 @@ module card_core
     .trigger_valid(trigger_valid), .trigger_tag(trigger_tag),
     .accept_valid(accept_valid), .accept_tag(accept_tag),
     .reject_valid(reject_valid), .reject_tag(reject_tag),
-    .reset_valid(),
+    .reset_valid(reset_valid),
     .aligned(fc_aligned), .realign_count(fc_realign_count), .code_error_count(fc_code_error_count),
     .message_error_count(fc_message_error_count), .tag_order_count(fc_tag_order_count),
     .sample_select(fc_sample_select), .delay_taps(fc_delay_taps)
@@ -313,7 +314,7 @@ module card_core
 
   always_ff @(posedge fc_clk) begin
     if (fc_rst) message_source_valid <= 1'b0;
-    else message_source_valid <= trigger_valid || accept_valid || reject_valid;
+    else message_source_valid <= trigger_valid || accept_valid || reject_valid || reset_valid;
 
     message_source.command <= FC_REJECT;
     message_source.tag <= reject_tag;
@@ -323,6 +324,8 @@ module card_core
     end else if (accept_valid) begin
       message_source.command <= FC_ACCEPT;
       message_source.tag <= accept_tag;
+    end else if (reset_valid) begin
+      message_source.command <= FC_RESET;
     end
   end
 
