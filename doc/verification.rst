@@ -41,10 +41,11 @@ Components
    * - Link faults
      - Code error (a balanced group that is no code and cannot form a comma
        with any neighbour), disparity error (a hit symbol in the other
-       disparity's form), short frame, wrong size, missing trailer,
-       oversized sub-event (1,010 hits), stall (no sub-event before a set
-       time) and clock stop with restart. A restarted link starts a fresh
-       transmitter, and sub-events that fell due while it was off are lost.
+       disparity's form), a K27.7 word with D27.7 in one lane, short frame,
+       wrong size, missing trailer, oversized sub-event (1,010 hits), stall
+       (no sub-event before a set time) and clock stop with restart. A
+       restarted link starts a fresh transmitter, and sub-events that fell
+       due while it was off are lost.
    * - Fast-control driver
      - 100 MHz forwarded clock and 100 Mb/s 8b/10b data with its own ppm
        offset, wander and a settable clock-to-data phase that can drift.
@@ -177,8 +178,9 @@ trigger must be late, and one in between may be either.
      - Clean sub-event
      - Not bad, segments bit for bit
    * - Flagged, exact
-     - Short frame, wrong size or oversized sub-event. The hits that reach
-       the card are known (the first half, all, or the first 1,000).
+     - Short frame, wrong size or oversized sub-event, or a K27.7 word with
+       one lane corrupt. The hits that reach the card are known (the first
+       half, all, or the first 1,000).
      - Bad, segments bit for bit from those hits
    * - Corrupt
      - Code or disparity error, missing trailer, or a sub-event cut by a
@@ -489,6 +491,49 @@ its sections "Fast-control reset" and "Block 7, SRAM buffer".
        which shows that an event lost its decision with its descriptor in
        the SRAM buffer. The test waits up to 13 ms for the readout, so that
        a wait for the 12 ms expiry fails on the bound, not on the limit.
+   * - ``link_marker_error``
+     - ``three_tracks.evt``, four events, all accepted. In the second event
+       the K27.7 word of link 1 carries D27.7 in one lane, picked at random,
+       and K27.7 in the other three.
+     - Sector 1 of that event flagged, with result status INCOMPLETE, the
+       model's segments at the tap and in the readout, and its whole raw
+       record of 40 words. Sector 1 of the next event not flagged.
+   * - ``link_clock_stop_status``
+     - No traffic. The clock of link 0 stops (held low, data frozen) for
+       25 µs. ``STATUS`` of block 0 and ``LINK_DOWN`` are read before the
+       stop, at its end, and every 25 µs after the clock returns.
+     - At the end of the stop, link 0 down in both registers with its
+       aligned and domain-ready bits clear, and the other links aligned.
+       ``led[2]`` off from 2 µs after the stop. All four links aligned and up
+       within 1 ms of the clock returning, with ``led[2]`` lit.
+   * - ``link_clock_stop_record``
+     - One event with 20-hit sub-events, and on link 2 the 600-hit sub-event
+       of ``burst600.evt``. The clock of link 2 stops 4 µs into it and stays
+       stopped. Three more triggers follow 10 µs apart from 5 µs after the
+       stop, with nothing from link 2. The first event is accepted and the
+       others rejected.
+     - Sector 2 MISSING in the last three decisions and INCOMPLETE or
+       MISSING in the first. 20 µs after the last answer ``PENDING`` of
+       sector 2 reads 0, ``REJECTED`` and ``TRUNCATED`` have risen by 3 and
+       1, and ``FORCED`` is unchanged. The first event is read out with
+       sector 2 truncated and without the 1 ms flag, and the ring is empty.
+   * - ``fc_reset_sequence``
+     - Tags 0x52C812 to 0x52C814, all rejected, until the ring is empty.
+       Then a Reset message and six tags from 0xD2C9F6, which compares older
+       than 0x52C814, all accepted. Each sub-event of the new tags leaves as
+       its trigger message begins, so its header can reach the SRAM buffer
+       before the trigger.
+     - Every raw record of the new tags read out word for word. ``LATE``,
+       ``FORCED`` and ``EXPIRED`` unchanged, ``REJECTED`` 3, every
+       ``PENDING`` 0, the ring empty, and BUSY never asserted after the
+       Reset. The first sub-event of each link after the Reset is flagged
+       for its tag order.
+   * - ``fc_reset_skipped_tag``
+     - As ``fc_reset_sequence`` with 16 new tags whose sub-events leave
+       1 µs after their triggers, and the crate of sector 3 sends nothing
+       for 0x52C814. That event still waits for sector 3 at the Reset.
+     - As ``fc_reset_sequence``. The old event is freed on its reject, not
+       by the 1 ms rule.
 
 Run them with:
 
@@ -508,7 +553,9 @@ Run them with:
        ``malformed``, ``r1_pattern_reset``, ``r2_link_reset``,
        ``r6_tag_burst``, ``readout_half_accepted``, ``arp``, ``icmp_echo``,
        ``bad_crc``, ``r7_r18_registers``, ``r3_register_errors``, ``mdio``,
-       ``mac_rx_errors``
+       ``mac_rx_errors``, ``link_marker_error``, ``link_clock_stop_status``,
+       ``link_clock_stop_record``, ``fc_reset_sequence``,
+       ``fc_reset_skipped_tag``
    * - ``make tb-top-1``, ``tb-top-2``, ``tb-top-3``
      - The CI subset in three parts that CI runs side by side, part n
        taking every third test from the n-th on. The parts share one build,
@@ -587,6 +634,11 @@ Plusargs
    * - ``+readout_limit_us=``
      - 2000
      - Longest wait for the readout of every accepted event
+   * - ``+link=``
+     - per test
+     - Link that a test disturbs: 1 in ``link_marker_error``, 0 in
+       ``link_clock_stop_status``, 2 in ``link_clock_stop_record`` and 3 in
+       ``fc_reset_skipped_tag``
 
 Loopback tests
 ~~~~~~~~~~~~~~

@@ -69,7 +69,8 @@ CASE_ARGS_short := --kind short --seed 21 --events 20 --first-tag 1
 CASE_ARGS_burst600 := --kind burst600 --seed 22 --events 4 --first-tag 16777214
 CASE_ARGS_pivot_noise := --kind pivot_noise --seed 23 --events 4 --first-tag 100
 CASE_ARGS_small_drift := --kind small_drift --seed 24 --events 4 --first-tag 200
-CASE_NAMES := short burst600 pivot_noise small_drift
+CASE_ARGS_three_tracks := --kind three_tracks --seed 25 --events 4 --first-tag 300
+CASE_NAMES := short burst600 pivot_noise small_drift three_tracks
 CASES_DIR ?= tests/cases
 
 cases: $(MODEL_DIR)/bin/gen_events

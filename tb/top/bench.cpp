@@ -129,6 +129,7 @@ const char* fault_name(Fault fault) {
     case Fault::WrongSize: return "wrong size";
     case Fault::MissingTrailer: return "missing trailer";
     case Fault::Oversized: return "oversized";
+    case Fault::StartLane: return "K27.7 with a data lane";
   }
   return "?";
 }
@@ -196,6 +197,7 @@ void LinkDriver::build_words(Subevent& subevent) {
     current_words_.push_back(slot);
   };
   word(0xFBFBFBFB, true);
+  if (subevent.fault == Fault::StartLane) current_words_.back().data_lane = pick_lane(random_);
   word(uint32_t(size) << 16 | 0x01u << 8 | uint32_t(subevent.sector), false);
   word(tag, false);
   for (int i = 0; i < sent; ++i) word(subevent.hits[i], false);
@@ -266,6 +268,7 @@ void LinkDriver::next_slot() {
 uint16_t LinkDriver::lane_code(int lane, const WordSlot& slot, bool& fault_done) {
   uint8_t value = uint8_t(slot.value >> (8 * lane));
   bool& rd = lane_rd_[lane];
+  if (slot.data_lane == lane) return code_of(value, false, rd);
   if (slot.bad_lane != lane) return code_of(value, slot.k, rd);
 
   if (slot.symbol_fault == Fault::CodeError) {

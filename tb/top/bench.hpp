@@ -65,6 +65,7 @@ enum class Fault {
   WrongSize,        // header size differs from the hits sent
   MissingTrailer,   // no trailer and no K29.7, idle follows
   Oversized,        // more than 1,000 hit words
+  StartLane,        // K27.7 word with a data byte in one lane
 };
 const char* fault_name(Fault fault);
 
@@ -88,6 +89,7 @@ struct WordSlot {
   bool k = false;
   int bad_lane = -1;    // lane that carries the injected symbol fault
   Fault symbol_fault = Fault::None;
+  int data_lane = -1;   // lane that sends the value as a data byte in a K word
 };
 
 struct LinkTiming {

@@ -369,7 +369,8 @@ bool Harness::run(const std::string& test) {
         case Fault::None: sector.expect = Expect::Exact; break;
         case Fault::ShortFrame:
         case Fault::WrongSize:
-        case Fault::Oversized: sector.expect = Expect::BadExact; break;
+        case Fault::Oversized:
+        case Fault::StartLane: sector.expect = Expect::BadExact; break;
         default: sector.expect = Expect::BadUnknown; break;
       }
       sector.hits = subevent.hits;

@@ -123,6 +123,10 @@ class Harness {
   void test_mac_rx_errors();
   void test_sram_late_records();
   void test_fc_reset_readout();
+  void test_link_marker_error();
+  void test_link_clock_stop_status();
+  void test_link_clock_stop_record();
+  void test_fc_reset_sequence(bool skip_last);
 
   Card& card_;
   Options options_;

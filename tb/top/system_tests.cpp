@@ -56,6 +56,7 @@ constexpr uint16_t kHostPort = 0x5000;
 constexpr uint32_t kImageId = 0x0000;
 constexpr uint32_t kScratch = 0x0004;
 constexpr uint32_t kDomainReset = 0x0008;
+constexpr uint32_t kCardStatus = 0x000C;
 constexpr uint32_t kFcStatus = 0x5000;
 constexpr uint32_t kLinkDown = 0x6000;
 constexpr uint32_t kRxGoodFrames = 0xA000;
@@ -69,6 +70,7 @@ constexpr uint32_t kFlashPage = 0xB400;
 constexpr uint32_t kReloadKey = 0x52454C4F;
 constexpr uint32_t kSegmentDropCount = 0x600C;
 constexpr uint32_t kSramStatus = 0x7000;
+constexpr uint32_t kSramPending = 0x7024;
 constexpr uint32_t kSramExpired = 0x704C;
 constexpr uint32_t kSramTruncated = 0x7054;
 constexpr uint32_t kSramSegmentDrops = 0x7060;
@@ -378,7 +380,8 @@ bool Harness::run_system(const std::string& test, Time) {
       "r15_late_sector", "r20_link_alignment", "r7_r18_registers", "r3_register_errors", "reset_system_access",
       "reset_phy_rx_access", "reset_link_access", "reset_pattern_access", "reset_fc_access", "arp", "icmp_echo",
       "bad_crc", "jumbo_readout", "flash_update", "rates", "register_map", "mdio", "mac_rx_errors",
-      "sram_late_records", "fc_reset_readout"};
+      "sram_late_records", "fc_reset_readout", "link_marker_error", "link_clock_stop_status",
+      "link_clock_stop_record", "fc_reset_sequence", "fc_reset_skipped_tag"};
   if (!names.count(test)) return false;
   int count = int(options_.number("events", 12));
   Time period = Time(options_.number("period_us", 20) * kUs);
@@ -1379,6 +1382,27 @@ std::string hex(uint32_t value) {
   return text;
 }
 
+// Link chosen with +link
+int link_option(const Options& options, int fallback) {
+  double link = options.number("link", fallback);
+  if (link < 0 || link > 3 || link != int(link)) throw std::runtime_error("+link must be 0 to 3");
+  return int(link);
+}
+
+// Tag in decimal, as the scoreboard prints it, and in hex
+std::string tag_text(uint32_t tag) {
+  char text[32];
+  std::snprintf(text, sizeof text, "%u (0x%06x)", tag, tag);
+  return text;
+}
+
+// Raw words of one sector in a read-out event record (words 3 and 4 of its header)
+uint32_t raw_length(const std::vector<uint32_t>& words, int sector) {
+  if (words.size() < 5) return 0;
+  uint32_t pair = words[3 + sector / 2];
+  return sector % 2 ? pair >> 16 : pair & 0xFFFF;
+}
+
 }  // namespace
 
 // Per-test dispatch from run_system
@@ -1389,6 +1413,11 @@ void Harness::run_function(const std::string& test) {
   else if (test == "mac_rx_errors") test_mac_rx_errors();
   else if (test == "sram_late_records") test_sram_late_records();
   else if (test == "fc_reset_readout") test_fc_reset_readout();
+  else if (test == "link_marker_error") test_link_marker_error();
+  else if (test == "link_clock_stop_status") test_link_clock_stop_status();
+  else if (test == "link_clock_stop_record") test_link_clock_stop_record();
+  else if (test == "fc_reset_sequence") test_fc_reset_sequence(false);
+  else if (test == "fc_reset_skipped_tag") test_fc_reset_sequence(true);
   else fail_now("no branch for test " + test);
 }
 
@@ -1905,6 +1934,367 @@ void Harness::test_fc_reset_readout() {
   uint32_t expired = read_register(kSramExpired);
   log(now_, "%u events freed without a decision", expired);
   if (expired == 0) fail_now("no descriptor lost its decision, so the reset did not meet a queued tag");
+}
+
+// K27.7 word of a sub-event with a data byte in one lane
+
+void Harness::test_link_marker_error() {
+  accept_percent_ = 100;
+  auto events = load_cases("tests/cases/three_tracks.evt");
+  int link = link_option(options_, 1);
+  auto plans = plans_from(events, 4);
+  uint32_t victim = next_tag_ + 1;
+  plans[1].fault[link] = Fault::StartLane;
+  const std::vector<uint32_t>& hits = plans[1].event.hits[link];
+  ModelResult model = model_segments(link, victim, hits);
+  if (!model.ok || model.words.empty()) {
+    fail_now("the model finds no segment in sector " + std::to_string(link) + " of the second event of "
+             "three_tracks.evt, so a lost body would not show");
+    return;
+  }
+  log(now_, "link %d sends tag %u with a data byte in one lane of its K27.7 word, %zu hits, %zu segments in "
+      "the model", link, victim, hits.size(), model.words.size());
+  schedule(plans, now_ + 2 * kUs, period_);
+  wait_decisions(10 * kUs);
+  wait_readout(now_ + readout_limit_);
+
+  // Check the flagged sector: INCOMPLETE, with its segments and its whole raw record
+  std::string name = "sector " + std::to_string(link) + " of tag " + std::to_string(victim);
+  const TagRecord& record = scoreboard.tag(victim);
+  const ResultRecord* result = scoreboard.result_of(victim, link);
+  const auto* segments = scoreboard.segments_of(victim, link);
+  size_t stored = segments ? segments->size() : 0;
+  uint32_t raw = record.readouts.empty() ? 0 : raw_length(record.readouts.front(), link);
+  uint32_t raw_sent = uint32_t(hits.size()) + 3;
+  log(now_, "%s: result status %d, %zu segment records, %u raw words read out", name.c_str(),
+      result ? result->status : -1, stored, raw);
+  if (record.decisions.empty() || !(record.decisions.front().sector_bad >> link & 1))
+    fail_now(name + " not marked bad in the decision after the error in its K27.7 word");
+  if (!result)
+    fail_now(name + ": no result record");
+  else if (result->status != 1)
+    fail_now(name + ": result status " + std::to_string(result->status) + ", expected 1 (INCOMPLETE)");
+  if (stored != model.words.size())
+    fail_now(name + ": " + std::to_string(stored) + " segment records, the model finds " +
+             std::to_string(model.words.size()) + " in its " + std::to_string(hits.size()) +
+             " hits, so the body after the K27.7 word was lost");
+  if (record.readouts.empty())
+    fail_now("tag " + std::to_string(victim) + " accepted but not read out");
+  else if (raw != raw_sent)
+    fail_now(name + ": " + std::to_string(raw) + " raw words read out, expected " + std::to_string(raw_sent) +
+             " (headers, hits and trailer)");
+
+  // Check that the next sub-event of the link is not flagged
+  const TagRecord& next = scoreboard.tag(victim + 1);
+  if (!next.decisions.empty() && (next.decisions.front().sector_bad >> link & 1))
+    fail_now("sector " + std::to_string(link) + " of tag " + std::to_string(victim + 1) +
+             " flagged, though its sub-event is clean and follows in tag order");
+}
+
+// Block 0 STATUS and led[2] while a link clock is stopped, then realignment
+
+void Harness::test_link_clock_stop_status() {
+  int link = link_option(options_, 0);
+  uint32_t bit = 1u << link;
+  auto read_status = [&](uint32_t& status, uint32_t& down) {
+    RegisterReply reply = transact(*clients_[0], {{false, kCardStatus, 0}, {false, kLinkDown, 0}});
+    if (!reply.received || reply.results.size() != 2 || reply.results[0].error || reply.results[1].error) {
+      fail_now("STATUS and LINK_DOWN not read");
+      return false;
+    }
+    status = reply.results[0].data;
+    down = reply.results[1].data;
+    log(now_, "STATUS %08x, LINK_DOWN %x, led %x", status, down, card_.led());
+    return true;
+  };
+
+  // Check the idle card with every link aligned
+  uint32_t status = 0, down = 0;
+  if (!read_status(status, down)) return;
+  if ((status & 0xF) != 0xF || (status >> 4 & 0xF) != 0 || !(card_.led() & 0x4))
+    fail_now("links not all aligned and up before the stop: STATUS " + hex(status));
+
+  // Stop the clock with the data frozen, and watch led[2]
+  Time stop = now_ + 1 * kUs;
+  links_[link]->stop_clock(stop);
+  at(stop, [this, link] { log(now_, "link %d clock stopped", link); });
+  Time lit = kNever;
+  run_until(
+      [&] {
+        if (lit == kNever && now_ >= stop + 2 * kUs && (card_.led() & 0x4)) lit = now_;
+        return false;
+      },
+      stop + 25 * kUs);
+  if (!read_status(status, down)) return;
+  std::string name = "link " + std::to_string(link) + " stopped for 25 us: ";
+  if (!(status >> 4 & bit)) fail_now(name + "down bit clear in STATUS " + hex(status));
+  if (!(down & bit)) fail_now(name + "LINK_DOWN reads " + hex(down));
+  if (status >> 16 & bit) fail_now(name + "domain-ready bit set in STATUS " + hex(status));
+  if (status & bit) fail_now(name + "aligned bit still set in STATUS " + hex(status));
+  if ((status & 0xF & ~bit) != (0xF & ~bit)) fail_now(name + "another link not aligned in STATUS " + hex(status));
+  if (lit != kNever)
+    fail_now(name + "led[2] still lit " + std::to_string((lit - stop) / kNs) + " ns after the stop");
+
+  // Restart the clock and poll until the link is aligned and up again
+  Time restart = now_ + 1 * kUs;
+  links_[link]->restart_clock(restart);
+  at(restart, [this, link] { log(now_, "link %d clock running again", link); });
+  run_until(restart + 20 * kUs);
+  bool realigned = false;
+  while (!realigned && now_ < restart + 1000 * kUs) {
+    if (!read_status(status, down)) return;
+    realigned = (status & 0xF) == 0xF && (status >> 4 & 0xF) == 0 && (down & 0xF) == 0 && (status >> 16 & bit);
+    if (!realigned) run_until(now_ + 25 * kUs);
+  }
+  if (!realigned) {
+    fail_now("link " + std::to_string(link) + " not aligned 1 ms after its clock returned: STATUS " + hex(status) +
+             ", LINK_DOWN " + hex(down));
+    return;
+  }
+  log(now_, "link %d aligned %.1f us after its clock returned", link, double(now_ - restart) / double(kUs));
+  if (!(card_.led() & 0x4)) fail_now("link " + std::to_string(link) + " aligned again but led[2] is off");
+}
+
+// Link clock stopped inside a 600-hit sub-event while later events of its sector are pending
+
+void Harness::test_link_clock_stop_record() {
+  int link = link_option(options_, 2);
+  auto events = load_cases("tests/cases/short.evt");
+  auto bursts = load_cases("tests/cases/burst600.evt");
+  const CaseEvent* burst = nullptr;
+  for (const CaseEvent& event : bursts)
+    if (event.present[link] && event.hits[link].size() >= 600) {
+      burst = &event;
+      break;
+    }
+  if (!burst || events.size() < 4) throw std::runtime_error("no 600-hit sub-event for this link in burst600.evt");
+
+  // Build T0 from 20-hit sub-events and the burst, and T1 to T3 without the stopped link
+  EventPlan first;
+  for (int s = 0; s < 4; ++s) {
+    const std::vector<uint32_t>& hits = s == link ? burst->hits[s] : events[0].hits[s];
+    size_t count = s == link ? hits.size() : std::min<size_t>(20, hits.size());
+    first.event.present[s] = true;
+    first.event.hits[s].assign(hits.begin(), hits.begin() + long(count));
+  }
+  std::vector<EventPlan> later;
+  for (int i = 1; i <= 3; ++i) {
+    EventPlan plan;
+    plan.event = events[size_t(i)];
+    plan.event.present[link] = false;
+    later.push_back(plan);
+  }
+  uint32_t t0 = next_tag_ & kTagMask;
+  std::vector<uint32_t> tags;
+  for (uint32_t i = 0; i < 4; ++i) {
+    tags.push_back((t0 + i) & kTagMask);
+    answer_override_[tags.back()] = i == 0;
+  }
+
+  // Mark the sector of T1 to T3 as down, since its link sends nothing
+  fc_->on_sent = [this, previous = fc_->on_sent, t0, link](const FcMessage& message) {
+    previous(message);
+    uint32_t after = (message.tag - t0) & kTagMask;
+    if (message.command == kTrigger && after >= 1 && after <= 3)
+      scoreboard.tag(message.tag).sectors[link].expect = Expect::Down;
+  };
+
+  // Stop the clock 4 us into the burst, and trigger T1 to T3 from 5 us after the stop
+  links_[link]->on_started = [this, link, t0, later](const Subevent& subevent) {
+    if (subevent.tag != t0) return;
+    Time stop = subevent.start + 4 * kUs;
+    links_[link]->stop_clock(stop);
+    at(stop, [this, link] { log(now_, "link %d clock stopped inside the burst", link); });
+    schedule(later, stop + 5 * kUs, 10 * kUs);
+  };
+  uint32_t rejected_before = read_register(kSramRejected);
+  uint32_t truncated_before = read_register(kSramTruncated);
+  uint32_t forced_before = read_register(kSramForced);
+  log(now_, "tag %u: a %zu-hit sub-event on link %d and 20-hit ones on the others", t0, burst->hits[link].size(),
+      link);
+  schedule({first}, now_ + 2 * kUs, period_);
+
+  // Wait for the four decisions and the answers
+  auto answered = [&] {
+    for (uint32_t tag : tags)
+      if (!scoreboard.known(tag) || scoreboard.tag(tag).answer == Answer::None) return false;
+    return fc_->idle();
+  };
+  if (!run_until(answered, now_ + 400 * kUs)) {
+    fail_now("the four tags were not decided and answered within 400 us");
+    return;
+  }
+  links_[link]->on_started = nullptr;
+  run_until(now_ + 20 * kUs);
+
+  // Check the results of the sector. The link-down rule marks every tag that the sector still owes
+  // MISSING, so the cut tag may come out INCOMPLETE or MISSING.
+  for (uint32_t tag : tags) {
+    const TagRecord& record = scoreboard.tag(tag);
+    const ResultRecord* result = scoreboard.result_of(tag, link);
+    int status = result ? result->status : -1;
+    bool good = tag == t0 ? status == 1 || status == 2 : status == 2;
+    log(now_, "tag %u sector %d: result status %d", tag, link, status);
+    if (record.decisions.empty() || !(record.decisions.front().sector_bad >> link & 1))
+      fail_now("sector " + std::to_string(link) + " of tag " + std::to_string(tag) + " not bad in the decision");
+    if (!good)
+      fail_now("sector " + std::to_string(link) + " of tag " + std::to_string(tag) + ": result status " +
+               std::to_string(status) + ", expected " +
+               (tag == t0 ? "1 (INCOMPLETE) or 2 (MISSING)" : "2 (MISSING)"));
+  }
+
+  // Read block 7 with the clock still stopped
+  RegisterReply reply = transact(*clients_[0], {{false, kSramPending + 4 * uint32_t(link), 0},
+                                                {false, kSramRejected, 0},
+                                                {false, kSramTruncated, 0},
+                                                {false, kSramForced, 0}});
+  if (!reply.received || reply.results.size() != 4) {
+    fail_now("block 7 not read");
+    return;
+  }
+  uint32_t pending = reply.results[0].data;
+  uint32_t rejected = reply.results[1].data - rejected_before;
+  uint32_t truncated = reply.results[2].data - truncated_before;
+  uint32_t forced = reply.results[3].data - forced_before;
+  double since = double(now_ - scoreboard.tag(t0).trigger_end) / double(kUs);
+  log(now_, "%.1f us after tag %u, clock %s: PENDING[%d] %u, REJECTED +%u, TRUNCATED +%u, FORCED +%u", since, t0,
+      links_[link]->stopped() ? "stopped" : "running", link, pending, rejected, truncated, forced);
+  if (!links_[link]->stopped()) fail_now("the clock of link " + std::to_string(link) + " was not stopped");
+  if (pending != 0)
+    fail_now("PENDING[" + std::to_string(link) + "] reads " + std::to_string(pending) +
+             " 20 us after the rejects, with the link down");
+  if (rejected != 3)
+    fail_now("REJECTED rose by " + std::to_string(rejected) + ", expected 3 for tags " + std::to_string(tags[1]) +
+             " to " + std::to_string(tags[3]));
+  if (truncated != 1) fail_now("TRUNCATED rose by " + std::to_string(truncated) + ", expected 1 for the cut record");
+  if (forced != 0) fail_now("FORCED rose by " + std::to_string(forced));
+
+  // Read out T0 with its truncated record, then check that the ring is empty
+  wait_readout(now_ + 200 * kUs);
+  check_ring_empty("after the accept of tag " + std::to_string(t0) + " and the three rejects");
+}
+
+// Raw records of a new tag sequence after a Reset message
+
+void Harness::test_fc_reset_sequence(bool skip_last) {
+  auto events = load_cases("tests/cases/short.evt");
+  int skipped = link_option(options_, 3);
+  uint32_t old_first = 0x52C812;
+  uint32_t new_first = 0xD2C9F6;
+  next_tag_ = old_first;
+
+  // Run the old sequence, every event rejected
+  auto old_plans = plans_from(events, 3);
+  if (skip_last) old_plans[2].event.present[skipped] = false;
+  for (uint32_t i = 0; i < 3; ++i) answer_override_[old_first + i] = false;
+  log(now_, "old sequence %s to %s, all rejected", tag_text(old_first).c_str(), tag_text(old_first + 2).c_str());
+  if (skip_last) log(now_, "crate of sector %d sends nothing for tag %s", skipped, tag_text(old_first + 2).c_str());
+  schedule(old_plans, now_ + 2 * kUs, period_);
+  wait_decisions(10 * kUs);
+  if (!skip_last) check_ring_empty("after the old sequence was rejected");
+  uint32_t late_before = read_register(kSramLate);
+  uint32_t forced_before = read_register(kSramForced);
+  uint32_t expired_before = read_register(kSramExpired);
+
+  // Send the Reset message, then the new sequence, all accepted
+  FcMessage reset;
+  reset.command = kFcReset;
+  reset.not_before = now_;
+  fc_->send(reset);
+  run_until([&] { return fc_->idle(); }, now_ + 10 * kUs);
+  Time reset_at = now_;
+  log(now_, "Reset message sent, new sequence from %s", tag_text(new_first).c_str());
+  next_tag_ = new_first;
+  accept_percent_ = 100;
+  size_t count = skip_last ? 16 : 6;
+
+  // Queue each sub-event to leave as its trigger message begins, because a crate sees the trigger as
+  // early as the card does. The headers can then reach the SRAM buffer before their trigger. With a
+  // skipped tag the sub-events keep their usual 1 us, so that only the skip is at stake.
+  auto plans = plans_from(std::vector<CaseEvent>(events.begin() + 3, events.end()), count);
+  Time start = now_ + 2 * kUs;
+  auto sent = std::make_shared<std::map<uint32_t, CaseEvent>>();
+  for (size_t i = 0; i < plans.size() && !skip_last; ++i) {
+    uint32_t tag = (new_first + uint32_t(i)) & kTagMask;
+    (*sent)[tag] = plans[i].event;
+    for (int s = 0; s < 4; ++s) {
+      if (!plans[i].event.present[s]) continue;
+      Subevent subevent;
+      subevent.tag = tag;
+      subevent.sector = s;
+      subevent.hits = plans[i].event.hits[s];
+      subevent.not_before = start + Time(i) * period_;
+      links_[s]->queue(subevent);
+      plans[i].event.present[s] = false;
+    }
+  }
+
+  // Expect the first sub-event of every link in the new sequence flagged for its tag order
+  fc_->on_sent = [this, previous = fc_->on_sent, new_first, sent](const FcMessage& message) {
+    previous(message);
+    if (message.command != kTrigger) return;
+    TagRecord& record = scoreboard.tag(message.tag);
+    auto found = sent->find(message.tag);
+    for (int s = 0; s < 4 && found != sent->end(); ++s) {
+      if (!found->second.present[s]) continue;
+      record.sectors[s].expect = Expect::Exact;
+      record.sectors[s].hits = found->second.hits[s];
+    }
+    if (message.tag != new_first) return;
+    for (SectorPlan& sector : record.sectors)
+      if (sector.expect == Expect::Exact) sector.expect = Expect::BadExact;
+  };
+  log(now_, "%zu triggers from %s, each sub-event leaving %s", count, tag_text(new_first).c_str(),
+      skip_last ? "1 us after its trigger" : "as its trigger message begins");
+  schedule(plans, start, period_);
+  wait_decisions(10 * kUs);
+  wait_readout(now_ + readout_limit_);
+
+  // Check every raw record of the new sequence at the host
+  for (uint32_t i = 0; i < count; ++i) {
+    uint32_t tag = (new_first + i) & kTagMask;
+    const TagRecord& record = scoreboard.tag(tag);
+    if (record.readouts.empty()) {
+      fail_now("tag " + tag_text(tag) + " of the new sequence accepted but not read out");
+      continue;
+    }
+    const std::vector<uint32_t>& words = record.readouts.front();
+    for (int s = 0; s < 4; ++s)
+      if (record.sectors[s].raw_known == RawKnown::Exact && raw_length(words, s) == 0)
+        fail_now("tag " + tag_text(tag) + " of the new sequence read out without the raw record of sector " +
+                 std::to_string(s) + " (word 2 " + hex(words.size() > 2 ? words[2] : 0) + ")");
+  }
+
+  // Check the counters, the pending counts and BUSY
+  uint32_t late = read_register(kSramLate);
+  uint32_t forced = read_register(kSramForced);
+  uint32_t expired = read_register(kSramExpired);
+  uint32_t rejected = read_register(kSramRejected);
+  std::vector<RegisterOp> ops;
+  for (uint32_t s = 0; s < 4; ++s) ops.push_back({false, kSramPending + 4 * s, 0});
+  RegisterReply pending = transact(*clients_[0], ops);
+  log(now_, "LATE %u to %u, FORCED %u to %u, EXPIRED %u to %u, REJECTED %u", late_before, late, forced_before,
+      forced, expired_before, expired, rejected);
+  if (late != late_before)
+    fail_now("LATE rose from " + std::to_string(late_before) + " to " + std::to_string(late) +
+             " after the Reset message, so records of the new sequence were dropped as late");
+  if (forced != forced_before)
+    fail_now("FORCED rose from " + std::to_string(forced_before) + " to " + std::to_string(forced));
+  if (expired != expired_before)
+    fail_now("EXPIRED rose from " + std::to_string(expired_before) + " to " + std::to_string(expired));
+  if (rejected != 3) fail_now("REJECTED reads " + std::to_string(rejected) + ", expected 3 for the old sequence");
+  if (pending.received && pending.results.size() == 4)
+    for (int s = 0; s < 4; ++s)
+      if (pending.results[s].data != 0)
+        fail_now("PENDING[" + std::to_string(s) + "] reads " + std::to_string(pending.results[s].data) +
+                 " after the new sequence was read out");
+  for (auto& [when, level] : busy_changes_)
+    if (when >= reset_at && level) {
+      fail_now("BUSY asserted " + std::to_string(double(when - reset_at) / double(kUs)) +
+               " us after the Reset message");
+      break;
+    }
+  check_ring_empty("after the new sequence was read out");
 }
 
 }  // namespace tb
