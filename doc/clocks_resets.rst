@@ -290,7 +290,9 @@ the "Resets" subsections of each unit. The table gives what you see.
        1 ms of a clean idle pattern. The hit FIFO and the raw FIFO are
        flushed. The sub-event being received is closed as INCOMPLETE in the
        event builder and its raw record as truncated in the SRAM buffer.
-       The other sectors are not touched.
+       When the reset comes from a stopped clock, the sector is MISSING for
+       every issued tag, so that tag may also be reported MISSING. The other
+       sectors are not touched.
      - Block n + 1 answers with an error and its counters restart at 0.
        Bit n of ``STATUS`` in block 0 (link n aligned) clears and ``led[2]``
        goes off at once, also with the link clock stopped.

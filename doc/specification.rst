@@ -163,7 +163,9 @@ is not one above the previous trigger is still queued, and counted. Reset
 means that the next trigger starts a new sequence and is not counted as out
 of order. Tags already queued still get their decisions. The SRAM buffer takes
 every tag after a Reset as newer than the events triggered before it (section
-"SRAM raw-event buffer", "Event order"). A message with a
+"SRAM raw-event buffer", "Event order"). The link receivers do not see the
+Reset, so the first sub-event of each link after it is flagged ``tag_order``
+and that sector reports INCOMPLETE for the first tag of the new sequence. A message with a
 wrong check byte, a code error or a control symbol in a data position is
 dropped and counted. Triggers are at least 0.5 µs apart.
 
@@ -3507,12 +3509,16 @@ These rules hold in normal operation:
   passes over an event that got no decision. Decisions come in tag order, so
   that event can never be decided, and it is freed without readout.
 * A Reset message starts a new tag sequence. Every raw record, result,
-  segment and decision that reaches the engine after it is taken as newer
-  than each event triggered before it, whatever its tag value, until the head
-  has freed those events. The newest tag is unknown until the first trigger
-  of the new sequence. A record of the new sequence that finds its cursor on
-  an older event therefore closes that slot as missing and moves on, and one
-  that comes before its trigger waits for it.
+  segment and decision that reaches the engine after it, and whose tag
+  differs from that of an event triggered before it, is taken as newer than
+  that event, whatever its tag value, until the head has freed those events.
+  An equal tag still matches, because the result that an old event owes for
+  a skipped tag is posted only when its link moves on to the new sequence.
+  The newest tag is unknown until the first trigger of the new sequence. A
+  record of the new sequence that finds its cursor on an older event
+  therefore closes that slot as missing and moves on, and one that comes
+  before its trigger waits for it. A new sequence must not reuse a tag that
+  an old event still holds.
 * Only the head is ever resolved, so events are read out and freed in tag
   order. The head is read out when it is accepted and all eight of its
   records are closed, and freed when it is rejected and closed, or when it
@@ -4650,6 +4656,8 @@ File                   Events  Contents
 ``small_drift.evt``    4       One track per sector that passes 0.1 mm from
                                its wires in layers 2 and 0. Odd events add
                                noise.
+``three_tracks.evt``   4       Three tracks and one noise hit in every
+                               sector, 37 hit words each
 =====================  ======  ===============================================
 
 Event generator

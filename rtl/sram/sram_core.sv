@@ -428,9 +428,10 @@ module sram_core
   logic           age_force;
   logic           age_expire;
 
-  // Mark an event triggered before the last Reset message. Every tag that reaches the
-  // engine after the Reset belongs to the new sequence and is newer than such an event,
-  // whatever its value.
+  // Mark an event triggered before the last Reset message. A tag that reaches the engine
+  // after the Reset and differs from such an event's tag is newer, whatever its value. An
+  // equal tag still matches, because a result that the old sequence owes can come after the
+  // Reset: the event builder posts MISSING for a skipped tag only once the link moves on.
   logic          entry_old;
   ring_pointer_t old_distance;
 
@@ -442,7 +443,7 @@ module sram_core
       entry_old <= sequence_old && old_distance != '0 && old_distance <= ($bits(ring_pointer_t))'(RING);
     end
     if (stage == E_COMPARE) begin
-      tag_equal <= d.tag == op_tag && !entry_old;
+      tag_equal <= d.tag == op_tag;
       tag_ahead <= tag_newer(op_tag, d.tag) || entry_old;
       newest_ahead <= tag_newer(op_tag, newest_tag);
       age_force <= 14'(now_us - d.stamp) >= 14'(FORCE_US);

@@ -1,0 +1,104 @@
+# Top-level testbench runs
+
+## Three faults at the card's pins: a corrupt lane in K27.7, a stopped link clock, the Reset message
+
+Five runs were added to the top-level testbench, written from the
+specification and the interface specification, and each was run on the RTL
+of f665331 before any mend and on the mended RTL. All five are in the CI
+list (10 to 22 s each).
+
+| Run | What it drives | f665331 | cbb3159 | After the equal-tag rule |
+|---|---|---|---|---|
+| `link_marker_error` | K27.7 with a data byte in one lane, then a clean 37-hit sub-event of three tracks | FAIL | PASS | PASS |
+| `link_clock_stop_status` | Link 0's clock stopped for 25 us, STATUS and `led[2]` read | FAIL | PASS | PASS |
+| `link_clock_stop_record` | Link 2 stopped 4 us into a 600-hit sub-event, three more tags, one accept and three rejects | FAIL | PASS | PASS |
+| `fc_reset_sequence` | Old tags 0x52C812 to 0x52C814 rejected, Reset, a new sequence from 0xD2C9F6 whose headers come before their triggers | FAIL | PASS | PASS |
+| `fc_reset_skipped_tag` | As above, with sector 3 silent for 0x52C814 | FAIL | FAIL | PASS |
+
+### Corrupt lane in K27.7
+
+The link receiver loaded the marker word's error into `code_error` when the
+sub-event started, and the header 1 state closed every sub-event whose
+`code_error` was set as if its header were corrupt. The sector was flagged
+correctly, but its body was lost:
+
+```
+error: sector 1 of tag 2: 0 segment records, the model finds 3 in its 37 hits, so the body after the K27.7 word was lost
+error: sector 1 of tag 2: 2 raw words read out, expected 40 (headers, hits and trailer)
+error: tag 2: segments 9, expected 12
+```
+
+The framer now keeps the errors after the marker apart from the marker's
+own, closes at the header only on an error in header 0 or header 1, and
+checks the next tag for order unless an error came after the marker.
+
+### Stopped link clock
+
+The link reset is asserted at once from `link_down`, but the receiver's
+`aligned` flag and the crossing FIFOs' flush requests changed only on an
+edge of the stopped clock:
+
+```
+error: link 0 stopped for 25 us: aligned bit still set in STATUS 007e0f1f
+error: link 0 stopped for 25 us: led[2] still lit 2000 ns after the stop
+error: PENDING[2] reads 1 20 us after the rejects, with the link down
+error: REJECTED rose by 0, expected 3 for tags 2 to 4
+error: TRUNCATED rose by 0, expected 1 for the cut record
+```
+
+The flag is now cleared asynchronously by the reset, and both flush
+requests of every `cdc_fifo` are set asynchronously by their side's reset,
+so the SRAM buffer's writer sees the abort, closes the cut record as
+truncated and the down step closes the later slots. The same FIFO cell
+serves the PHY receive FIFO (RXC stopped) and every FIFO of the
+fast-control and pattern domains. The fast-control receiver's `aligned`
+output now drops with its reset as well.
+
+In `link_clock_stop_record` the cut tag is reported MISSING on both RTLs,
+not INCOMPLETE, because a sector whose link is declared down is MISSING for
+every issued tag. The run accepts either for that tag, and the clock and
+reset plan says so.
+
+### Reset message
+
+The Reset message did not reach the SRAM buffer. A raw header of the new
+sequence that came before its trigger compared as older than the old
+sequence's newest tag and was dropped as late, and a sector that skipped
+the last old tag kept its raw cursor on the old slot:
+
+```
+error: tag 13814262 (0xd2c9f6) of the new sequence read out without the raw record of sector 0 (word 2 000f550f)
+error: LATE rose from 0 to 4 after the Reset message, so records of the new sequence were dropped as late
+error: tag 00d2c9f6 of the new sequence read out without the raw record of sector 3 (word 2 000f5508)
+```
+
+In the skipped-tag run on f665331 LATE rose by 11, FORCED by 1, and BUSY was
+asserted 202.8 us after the Reset. The message now goes to the buffer,
+which forgets the newest tag and keeps where the new sequence starts, and
+every later tag compares as newer than each event triggered before it.
+
+At cbb3159 that rule also covered tags equal to an old event's, and
+`fc_reset_skipped_tag` still failed:
+
+```
+error: LATE rose from 0 to 5 after the Reset message, so records of the new sequence were dropped as late
+error: readout of tag 13814263: sector 3: 0 segment records differ from the 3 of the model
+```
+
+The event builder posts the MISSING result of the skipped tag only when
+sector 3's link moves on to the new sequence, so that old result came after
+the Reset, was taken as newer than every event, closed the new events'
+result slots of sector 3 and then waited at the end of the ring, while the
+new results queued behind it were dropped. An equal tag now still matches
+its old event, and the run passes.
+
+### Not checked
+
+* The runs check that the tag after a marker error is not flagged, which
+  it is not on either RTL; a wrong next tag after a marker error, which
+  would show that the order check still runs, was not sent.
+* The first sub-event of each link after a Reset is flagged `tag_order`
+  on both RTLs, because the links do not see the Reset; the runs expect it.
+* A record of the old sequence that arrives after the Reset once its
+  sector's cursor has moved on to the new events is compared by value and
+  can close a new slot; no run sends one.
