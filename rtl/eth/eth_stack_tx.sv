@@ -146,7 +146,9 @@ module eth_stack_tx #(
   logic        all_loaded;
   logic        first_fragment;
   logic        last_fragment;
-  logic        next_ready;
+  // Keep the readiness as a net, because synthesis otherwise builds it into the slot
+  // decode and the load enable from eleven LUT levels in a row
+  (* keep *) logic next_ready;
   logic [31:0] next_word;
   logic        next_from_ro;
   logic        next_from_store;
@@ -194,7 +196,7 @@ module eth_stack_tx #(
 
   // A staged word is fetched while the previous one is sent, so the output stage
   // reaches only the word being sent and never the sources
-  logic        fill;
+  (* keep *) logic fill;
   logic        take;
   logic [31:0] staged_word;
   logic        staged_valid;

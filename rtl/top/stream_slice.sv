@@ -35,8 +35,13 @@ module stream_slice #(
       end
     end else if (in_valid && !skid_valid) begin
       skid_valid <= 1'b1;
-      skid_data  <= in_data;
     end
   end
+
+  // Load the skid register in every cycle that it is empty. Its word is read only once
+  // skid_valid is set, and the wide enable then depends on that flag alone, not on both
+  // handshakes, whose ends can sit on opposite sides of the die.
+  always_ff @(posedge clk)
+    if (!skid_valid) skid_data <= in_data;
 
 endmodule
