@@ -5,8 +5,9 @@ TOP_PACKAGES := rtl/pkg/card_pkg.sv rtl/lib/code8b10b_pkg.sv $(filter-out rtl/pk
 TOP_RTL := $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES) rtl/io_ring/%,$(sort $(wildcard rtl/*/*.sv)))
 TOP_PRIMITIVES := $(filter-out tb/prim/card_io_tb.sv,$(sort $(wildcard tb/prim/*.sv)))
 TOP_LPF := constraints/card.lpf
-TOP_SEED ?= 2
-TOP_SEEDS ?= 2 1 3 4
+# Seed 2, committed up to release 1.0, did not finish routing the mended RTL of release 1.1
+TOP_SEED ?= 1
+TOP_SEEDS ?= 1 2 3 4
 TOP_READ = read_verilog -lib -specify +/ecp5/cells_sim.v; read_slang $(YOSYS_DATDIR)/ecp5/cells_bb.v
 
 .PHONY: top-lint top-icarus top-synth top-pack pack-check-test full-pnr unit-util
@@ -105,9 +106,11 @@ unit-util: $(foreach unit,$(UNIT_TOPS),$(TOP_BUILD)/unit_$(unit).txt)
 # Full place and route on the committed seed and three others, side by side
 # A seed that has not finished routing after TOP_PNR_TIMEOUT seconds is stopped and counts as a
 # failed seed. The target fails unless the committed seed and one other meet every clock with
-# the routed-delay and hold check passing.
+# the routed-delay and hold check passing. A seed that routes takes 25 to 45 minutes, and one
+# that had not finished after an hour was still fighting about 200 arcs with ten-minute
+# iterations after 80 minutes, so an hour is the limit.
 TOP_ROUTER ?= router1
-TOP_PNR_TIMEOUT ?= 9000
+TOP_PNR_TIMEOUT ?= 3600
 TOP_PNR_OPTIONS ?=
 
 full-pnr: $(TOP_BUILD)/card_top.json

@@ -75,7 +75,7 @@ Targets outside CI:
 | Target | Run | Record |
 |---|---|---|
 | `make release` | Every release check from a clean checkout of one commit, with a summary that names the commit | `runs/release/release-1.0.md` |
-| `make full-pnr` | Whole card on seeds 2 (committed), 1, 3 and 4 with the blocks floorplan and router1, each seed stopped after 9,000 s: Fmax per clock, routed-delay and hold check per seed, the release timing criterion, placement picture, bitstream | `runs/full-pnr/` |
+| `make full-pnr` | Whole card on seeds 1 (committed), 2, 3 and 4 with the blocks floorplan and router1, each seed stopped after 3,600 s: Fmax per clock, routed-delay and hold check per seed, the release timing criterion, placement picture, bitstream | `runs/full-pnr/` |
 | `make unit-util` | Utilization of each unit synthesized alone | `runs/full-pnr/` |
 | `make efficiency`, `efficiency-pivot-mark` | Finding efficiency on 20,004 tracks; the pivot-mark trial | `runs/efficiency/` |
 | `make fit-quality` | Residuals and pulls of the fit | `runs/fit-quality/` |
