@@ -164,3 +164,23 @@ PASS release-xcheck (400 s, processor 212 s)
 
 The planted-fault table is now the longest target, with 3,917 s of processor
 time over its six jobs.
+
+## Run 9: the mended RTL with its five new runs
+
+`.ci/run` on a clean clone of a6a8152, with an empty `HOME`, passed 58 of
+58 targets in 7 min 16 s. The top-level testbench now runs 20 of its 43
+runs in CI. One nextpnr process (seed 2 of run 29 of the full place and
+route, still routing) shared the machine. The longest targets:
+
+```
+PASS mutation (357 s, processor 2297 s)
+PASS tb-top-1 (306 s, processor 286 s)
+PASS top-pack (247 s, processor 231 s)
+PASS eth-mac-planted (212 s, processor 747 s)
+PASS pattern-sim (194 s, processor 115 s)
+PASS release-xcheck (173 s, processor 98 s)
+```
+
+The targets took about 40% less time than in run 8. The run was on another
+machine of the same kind with fewer jobs beside it, so the two figures are
+not a like-for-like comparison.

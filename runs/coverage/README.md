@@ -200,3 +200,25 @@ Of the missed lines, 89 are elaboration functions, `return` counts, centre bits 
 ### Not checked
 
 The reasons were taken from the RTL around each block and were not confirmed by new runs. The per-run logs in `build/coverage/runs` were not read, and the annotated sources were read only at the missed lines. The counting of `return` lines was not checked against Verilator's sources. As before, only line coverage was measured.
+
+## Release 1.1 run
+
+`make coverage` ran as part of the release run of commit 44e457a, in a clean
+clone. All 43 runs of `TB_TOP_CI` and `TB_TOP_LONG` passed, the five runs of
+the mended faults among them, four at a time. The target took 1,194 s with
+the build, and the longest runs were `expiry_12ms` (773 s) and
+`accept_10ms` (626 s).
+
+```
+Total coverage (4796/5308) 90.00%
+coverage_report: total line coverage 94.1% (4539 of 4822 lines in 45 files)
+coverage_report: PASS at least 90%
+coverage: runs failed: none
+coverage: runs without coverage: none
+coverage: PASS
+```
+
+`rtl/lib/cdc_fifo.sv` and `rtl/top/stream_slice.sv` stay at 100%,
+`rtl/link/link_rx.sv` is at 95.1% and `rtl/sram/sram_core.sv` at 94.0%. The
+table of missed lines above belongs to ffc2c2a and was not read again for
+this run.

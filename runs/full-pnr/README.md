@@ -1085,3 +1085,114 @@ packs (`ecppack --compress`, 1,751,819 bytes) and the flash image with it
 passes its check.
 
 ![Placement, run 27, seed 2](placement-run27.png)
+
+## Run 28: the mended RTL, one seed of four
+
+Run 28 is the `full-pnr` target of `make release` on a clean clone of
+cbb3159, the first commit with the mends of the marker error, the stopped
+link clock and the Reset message. The netlist had 72,237 logic cells
+(86.4%) and 47,011 flip-flops. Only the committed seed 2 met every clock:
+
+| Clock | Required | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| pattern_clk | 90.0 MHz | 93.9 MHz | 92.3 MHz | 90.1 MHz | 93.3 MHz |
+| fc_clk_pll | 100.0 MHz | 124.2 MHz | 123.0 MHz | 117.5 MHz | 122.3 MHz |
+| link_clk_div[0] to [3], worst | 100.0 MHz | 116.0 MHz | 111.9 MHz | 109.5 MHz | 124.7 MHz |
+| phy_rx_clk | 125.0 MHz | 180.7 MHz | 149.8 MHz | 166.2 MHz | 153.3 MHz |
+| system_clk | 125.0 MHz | 126.3 MHz | 109.6 MHz (fail) | 122.4 MHz (fail) | 121.3 MHz (fail) |
+
+The release-1.0 netlist, placed and routed again on this machine on seeds 2
+and 4, gave exactly the figures of run 27 (system clock 138.8 and 129.5
+MHz), so the loss came from the changed netlist and not from the machine.
+None of the failing paths runs through the changed logic. Seeds 1 and 2
+fail or nearly fail inside the UDP stack's frame builder, where synthesis
+had built the slot decode, the readiness of the next word and the load
+enable eleven LUT levels deep; seeds 3 and 4 fail on the readout stream
+slice next to the SRAM buffer, whose skid flag was placed by the stack
+while its 33 data enables sat by the buffer:
+
+```
+7.92 ns (5.44 routing) u_stack.builder.slot -> u_stack.builder.staged_valid/LSR          seed 2
+9.12 ns (6.66 routing) u_stack.builder.slot -> u_stack.builder.body_pointer/LSR          seed 1
+8.17 ns               u_readout_near_slice.skid_valid -> u_readout_near_slice.skid_data/CE  seed 3
+8.24 ns               u_sram.core.queue_used -> queue_pop -> u_readout_near_slice.skid_data/CE  seed 4
+```
+
+The routed-delay and hold check passed on all four seeds (hold worst slack
+0.317 ns).
+
+## Run 29: two shorter system-clock paths
+
+Two changes followed from run 28's reports. The stream slice now loads its
+skid register in every cycle that it is empty, so its wide enable depends on
+its own flag alone, and the frame builder keeps `next_ready` and `fill` as
+nets, so that synthesis cannot fold them into one deep cone. The run is
+`make full-pnr` on the working tree that became a6a8152, which also holds the
+equal-tag match of the SRAM buffer.
+
+| Clock | Required | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| pattern_clk | 90.0 MHz | 100.9 MHz | 102.0 MHz | 107.2 MHz |
+| fc_clk_pll | 100.0 MHz | 115.9 MHz | 117.6 MHz | 121.7 MHz |
+| link_clk_div[0] to [3], worst | 100.0 MHz | 120.8 MHz | 101.1 MHz | 101.7 MHz |
+| phy_rx_clk | 125.0 MHz | 177.5 MHz | 184.6 MHz | 157.4 MHz |
+| system_clk | 125.0 MHz | 143.4 MHz | 134.1 MHz | 127.7 MHz |
+
+Seeds 1, 3 and 4 met every clock, placing in 342 to 488 s and routing in
+594 to 718 s. Seed 2 did not finish routing: after 3,560 s of routing the
+router still had 156 arcs left and spent 540 to 670 s on each thousand
+iterations, and it was stopped. The run was stopped before its routed-delay
+checks, which run 30 gives for the same netlist. The committed seed moved to
+seed 1, and a seed is now stopped after 3,600 s instead of 9,000 s, because
+a seed that routes takes 25 to 45 minutes.
+
+## Run 30: release 1.1
+
+Run 30 is the `full-pnr` target of `make release` on a clean clone of
+44e457a, whose RTL is that of run 29, placed with the blocks floorplan by
+the static placer and routed by router1 on seeds 1 (committed), 2, 3 and 4.
+The netlist has 51,297 LUT4, 6,346 carry cells, 733 LUT RAM cells, 47,136
+flip-flops, 161 EBRs and 124 multipliers, and placement filled 72,157 logic
+cells (86.3%). Seeds 1, 3 and 4 gave exactly the figures of run 29, and
+seed 2 was stopped at the hour without a routed result. Seeds 1, 3 and 4 placed in 401 to 587 s and routed in
+692 to 829 s, and the whole target took 3,688 s.
+
+| Clock | Required | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| pattern_clk | 90.0 MHz | 100.9 MHz | not routed | 102.0 MHz | 107.2 MHz |
+| fc_clk_pll | 100.0 MHz | 115.9 MHz | not routed | 117.6 MHz | 121.7 MHz |
+| link_clk_div[0] | 100.0 MHz | 120.8 MHz | not routed | 134.8 MHz | 114.8 MHz |
+| link_clk_div[1] | 100.0 MHz | 155.1 MHz | not routed | 139.0 MHz | 147.2 MHz |
+| link_clk_div[2] | 100.0 MHz | 131.6 MHz | not routed | 101.1 MHz | 101.7 MHz |
+| link_clk_div[3] | 100.0 MHz | 122.5 MHz | not routed | 119.2 MHz | 116.8 MHz |
+| phy_rx_clk | 125.0 MHz | 177.5 MHz | not routed | 184.6 MHz | 157.4 MHz |
+| system_clk | 125.0 MHz | 143.4 MHz | not routed | 134.1 MHz | 127.7 MHz |
+
+```
+check_routed_delays: Gray pointer bit: 278 endpoints, worst slack 5.653 ns, 0 over their limit
+check_routed_delays: bridge payload: 554 endpoints, worst slack 3.113 ns, 0 over their limit
+check_routed_delays: LUT RAM FIFO data: 84 endpoints, worst slack 7.755 ns, 0 over their limit
+check_routed_delays: asynchronous set from a reset synchronizer: 1 endpoints, no delay limit
+check_routed_delays: bridge settling: 14 payloads, worst margin 4.111 ns, 0 late
+check_routed_delays: hold: 118280 register inputs, worst slack 0.317 ns, 0 violations
+check_release_timing: committed seed 1 meets the criterion; other seeds meeting it: 3, 4
+check_release_timing: goal of 5% on every clock of the committed seed met; goal of three seeds of four met (3 of 4)
+```
+
+The lines are seed 1's; the routed-delay and hold check passes on seeds 3
+and 4 too (hold worst slack 0.317 and 0.263 ns), and seed 2 has no routed
+result to check. Every clock of the committed seed is at least 12.1%
+faster than required, the pattern clock being the closest. The worst paths
+of the committed seed's pattern clock and of link 2 on seeds 3 and 4 still
+start at a reset synchronizer away from its unit:
+
+```
+9.91 ns (8.07 routing) u_evb_pattern_reset.cdc_hold -> u_evb.builder.segments/CE          pattern, seed 1
+9.89 ns (7.85 routing) g_link_reset[2].u_reset.cdc_hold -> receiver.room_for_two/DI       link 2, seed 3
+9.84 ns (7.86 routing) g_link_reset[2].u_reset.cdc_hold -> receiver.room_for_two/DI       link 2, seed 4
+```
+
+The bitstream of seed 1 packs (`ecppack --compress`, 1,754,283 bytes) and
+the flash image with it passes its check.
+
+![Placement, run 30, seed 1](placement-run30.png)

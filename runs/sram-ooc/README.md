@@ -142,3 +142,33 @@ Seed 2 meets the 167 MHz target and seed 1 misses it by 8%. The worst
 system-clock path of seed 1 runs from the engine's stage register into the
 segment head registers (6.50 ns, 5.04 ns of it routing). The link clocks
 reach 182.7 MHz at worst against 133 MHz. Seeds 3 and 4 were not run.
+
+## Runs 32 and 33: the Reset message and the abort of a stopped link
+
+Run 32 is `make sram-ooc` on the working tree at cbb3159, whose engine
+keeps where a new tag sequence starts after a Reset message and marks each
+descriptor of the old sequence in its load cycle, and whose crossing FIFOs
+raise their flush request asynchronously. Run 33 is the same target at
+44e457a, which also matches an old event's own tag after the Reset and
+loads the stream slices' skid registers whenever they are empty. Synthesis
+of run 33 gave 4,265 LUT4, 966 carry cells, 4,131 flip-flops and 29 EBRs.
+
+```
+ooc_check: clk: 161.50 MHz against 167 MHz, FAILED
+ooc_check: clk: 165.34 MHz against 167 MHz, FAILED
+```
+
+| Run | Change | Seed 1 | Seed 2 |
+|---|---|---|---|
+| 31 | Release 1.0 sources | 153.8 | 167.3 |
+| 32 | Reset sequence, asynchronous flush requests | 152.8 | 147.9 |
+| 33 | Equal-tag match, skid register loads | 161.5 | 165.3 |
+
+Neither seed of run 33 meets the 167 MHz target. The worst paths run from
+the engine's execute flags into the count and pending enables (6.19 ns, 4.79
+ns of routing, and 6.05 ns, 4.29 ns), as in run 31 the engine's own state
+and not the new compare. Run 32's seed 2 lost its margin on a writer's held-word
+count through the arbiter's grant into its word register, 6.76 ns, most of
+it routing. In the
+whole card the system clock closes on three seeds of release 1.1
+(`runs/full-pnr/`). Seeds 3 and 4 were not run.
