@@ -49,8 +49,9 @@ Fast-control reset
 
 A reset of the fast-control domain (PLL_UR unlocked or the fast-control clock
 stopped) clears the decision sender's tag queue, so the tags queued at the
-reset get no decision. BUSY is asserted until the receiver has trained again,
-and accept and reject messages sent before BUSY is released are lost. The SRAM
+reset get no decision. While the clock is stopped BUSY keeps its level. It is
+asserted once the clock returns, until the receiver has trained again, and
+accept and reject messages sent before BUSY is released are lost. The SRAM
 buffer still holds a descriptor for every tag whose trigger reached it, and
 these events can no longer be decided.
 
