@@ -748,7 +748,7 @@ domain's reset (``DOMAIN_RESET`` bit 4, or PLL_LR or PLL_UR unlocked).
      - ``RESTART_COUNT``
      - R
      - 0
-     - Issued-list restarts (aborts and gaps). The start-up flush counts one.
+     - Issued-list restarts (aborts and gaps). The start-up flush may count one.
      - A
    * - 0x014
      - ``FORCED_MISSING_COUNT``
