@@ -526,14 +526,29 @@ its sections "Fast-control reset" and "Block 7, SRAM buffer".
      - Every raw record of the new tags read out word for word. ``LATE``,
        ``FORCED`` and ``EXPIRED`` unchanged, ``REJECTED`` 3, every
        ``PENDING`` 0, the ring empty, and BUSY never asserted after the
-       Reset. The first sub-event of each link after the Reset is flagged
-       for its tag order.
+       Reset. No sub-event of the new tags is flagged, the first of each
+       link included.
    * - ``fc_reset_skipped_tag``
      - As ``fc_reset_sequence`` with 16 new tags whose sub-events leave
        1 µs after their triggers, and the crate of sector 3 sends nothing
        for 0x52C814. That event still waits for sector 3 at the Reset.
      - As ``fc_reset_sequence``. The old event is freed on its reject, not
        by the 1 ms rule.
+   * - ``fc_reset_tag_order``
+     - ``one_track.evt``. Tags 0xB3DC2B to 0xB3DC2D with a 20-hit sub-event
+       on every link, all rejected, until the ring is empty. Then a Reset
+       message and tags 0x33DD41 to 0x33DD43, all accepted, each sub-event
+       leaving 1 µs after its trigger.
+     - No sector of the new tags bad or late in its decision, segments as
+       the model gives them, and every event read out bit for bit.
+       ``STRUCTURE_ERROR_COUNT`` of every link and ``TAG_ORDER_COUNT``
+       unchanged from before the Reset to the end, and the ring empty.
+   * - ``fc_reset_tag_order_silent``
+     - As ``fc_reset_tag_order``, and the crate of sector 1 sends nothing
+       for 0x33DD41
+     - Sector 1 MISSING for 0x33DD41 and not late. Otherwise as
+       ``fc_reset_tag_order``, so the first sub-event of link 1 after the
+       Reset (0x33DD42) is not flagged.
 
 Run them with:
 
@@ -555,7 +570,8 @@ Run them with:
        ``bad_crc``, ``r7_r18_registers``, ``r3_register_errors``, ``mdio``,
        ``mac_rx_errors``, ``link_marker_error``, ``link_clock_stop_status``,
        ``link_clock_stop_record``, ``fc_reset_sequence``,
-       ``fc_reset_skipped_tag``
+       ``fc_reset_skipped_tag``, ``fc_reset_tag_order``,
+       ``fc_reset_tag_order_silent``
    * - ``make tb-top-1``, ``tb-top-2``, ``tb-top-3``
      - The CI subset in three parts that CI runs side by side, part n
        taking every third test from the n-th on. The parts share one build,
@@ -636,9 +652,9 @@ Plusargs
      - Longest wait for the readout of every accepted event
    * - ``+link=``
      - per test
-     - Link that a test disturbs: 1 in ``link_marker_error``, 0 in
-       ``link_clock_stop_status``, 2 in ``link_clock_stop_record`` and 3 in
-       ``fc_reset_skipped_tag``
+     - Link that a test disturbs: 1 in ``link_marker_error`` and
+       ``fc_reset_tag_order_silent``, 0 in ``link_clock_stop_status``, 2 in
+       ``link_clock_stop_record`` and 3 in ``fc_reset_skipped_tag``
 
 Loopback tests
 ~~~~~~~~~~~~~~

@@ -70,7 +70,8 @@ CASE_ARGS_burst600 := --kind burst600 --seed 22 --events 4 --first-tag 16777214
 CASE_ARGS_pivot_noise := --kind pivot_noise --seed 23 --events 4 --first-tag 100
 CASE_ARGS_small_drift := --kind small_drift --seed 24 --events 4 --first-tag 200
 CASE_ARGS_three_tracks := --kind three_tracks --seed 25 --events 4 --first-tag 300
-CASE_NAMES := short burst600 pivot_noise small_drift three_tracks
+CASE_ARGS_one_track := --kind one_track --seed 26 --events 6 --first-tag 400
+CASE_NAMES := short burst600 pivot_noise small_drift three_tracks one_track
 CASES_DIR ?= tests/cases
 
 cases: $(MODEL_DIR)/bin/gen_events

@@ -26,7 +26,7 @@ struct Options {
 
 [[noreturn]] void usage(const std::string& problem) {
   std::cerr << "gen_events: " << problem << "\n"
-            << "usage: gen_events --kind short|burst600|pivot_noise|small_drift|three_tracks --seed N\n"
+            << "usage: gen_events --kind short|burst600|pivot_noise|small_drift|three_tracks|one_track --seed N\n"
             << "       --events N --first-tag N [--geometry FILE] --out FILE\n";
   std::exit(2);
 }
@@ -52,7 +52,7 @@ Options parse_options(int argc, char** argv) {
     else usage("unknown option " + name);
   }
   if (options.kind != "short" && options.kind != "burst600" && options.kind != "pivot_noise" &&
-      options.kind != "small_drift" && options.kind != "three_tracks")
+      options.kind != "small_drift" && options.kind != "three_tracks" && options.kind != "one_track")
     usage("unknown kind '" + options.kind + "'");
   if (options.out.empty() || options.events < 1) usage("--out and --events are required");
   return options;
@@ -165,6 +165,19 @@ int main(int argc, char** argv) {
         generator.shuffle(out.hit_words);
       }
       events.push_back(to_case(event));
+    } else if (options.kind == "one_track") {
+      // One track and eight noise hits per sector
+      GeneratedEvent event;
+      event.tag = tag;
+      for (int sector = 0; sector < kNumSectors; ++sector) {
+        auto& out = event.sectors[sector];
+        const TrueTrack truth = generator.make_hits(generator.draw_track(), settings.resolution);
+        out.tracks.push_back(truth);
+        out.hit_words = track_words(truth);
+        for (int n = 0; n < 8; ++n) out.hit_words.push_back(generator.noise_word());
+        generator.shuffle(out.hit_words);
+      }
+      events.push_back(to_case(event));
     } else {
       // One track per sector passing 0.1 mm from its wires in layers 2 and 0
       GeneratedEvent event;
@@ -194,6 +207,9 @@ int main(int argc, char** argv) {
   else if (options.kind == "three_tracks")
     comments.push_back("Three tracks crossing all 12 layers and one noise hit in every sector, 37 hit "
                        "words each.");
+  else if (options.kind == "one_track")
+    comments.push_back("One track crossing all 12 layers and eight noise hits in every sector, 20 hit words "
+                       "each.");
   else if (options.kind == "pivot_noise")
     comments.push_back("One track per sector with noise hits beside its wire in both pivot layers. "
                        "Odd events add noise to a 200-hit average.");

@@ -127,6 +127,7 @@ class Harness {
   void test_link_clock_stop_status();
   void test_link_clock_stop_record();
   void test_fc_reset_sequence(bool skip_last);
+  void test_fc_reset_tag_order(bool silent);
 
   Card& card_;
   Options options_;

@@ -90,6 +90,8 @@ constexpr uint32_t kTxFrames = 0x8000;
 constexpr uint32_t kBadFrames = 0x904C;
 constexpr uint32_t kDatagramLimit = 0x9020;
 constexpr uint32_t kFcCountClear = 0x5024;
+constexpr uint32_t kFcTagOrder = 0x5014;
+constexpr uint32_t kLinkStructureErrors = 0x00C;
 constexpr uint32_t kCorruptCount = 0x6004;
 
 uint32_t link_register(int link, uint32_t offset) { return 0x1000 * uint32_t(link + 1) + offset; }
@@ -381,7 +383,8 @@ bool Harness::run_system(const std::string& test, Time) {
       "reset_phy_rx_access", "reset_link_access", "reset_pattern_access", "reset_fc_access", "arp", "icmp_echo",
       "bad_crc", "jumbo_readout", "flash_update", "rates", "register_map", "mdio", "mac_rx_errors",
       "sram_late_records", "fc_reset_readout", "link_marker_error", "link_clock_stop_status",
-      "link_clock_stop_record", "fc_reset_sequence", "fc_reset_skipped_tag"};
+      "link_clock_stop_record", "fc_reset_sequence", "fc_reset_skipped_tag", "fc_reset_tag_order",
+      "fc_reset_tag_order_silent"};
   if (!names.count(test)) return false;
   int count = int(options_.number("events", 12));
   Time period = Time(options_.number("period_us", 20) * kUs);
@@ -1418,6 +1421,8 @@ void Harness::run_function(const std::string& test) {
   else if (test == "link_clock_stop_record") test_link_clock_stop_record();
   else if (test == "fc_reset_sequence") test_fc_reset_sequence(false);
   else if (test == "fc_reset_skipped_tag") test_fc_reset_sequence(true);
+  else if (test == "fc_reset_tag_order") test_fc_reset_tag_order(false);
+  else if (test == "fc_reset_tag_order_silent") test_fc_reset_tag_order(true);
   else fail_now("no branch for test " + test);
 }
 
@@ -2229,8 +2234,8 @@ void Harness::test_fc_reset_sequence(bool skip_last) {
     }
   }
 
-  // Expect the first sub-event of every link in the new sequence flagged for its tag order
-  fc_->on_sent = [this, previous = fc_->on_sent, new_first, sent](const FcMessage& message) {
+  // Expect every sub-event of the new sequence clean, the first of each link included
+  fc_->on_sent = [this, previous = fc_->on_sent, sent](const FcMessage& message) {
     previous(message);
     if (message.command != kTrigger) return;
     TagRecord& record = scoreboard.tag(message.tag);
@@ -2240,9 +2245,6 @@ void Harness::test_fc_reset_sequence(bool skip_last) {
       record.sectors[s].expect = Expect::Exact;
       record.sectors[s].hits = found->second.hits[s];
     }
-    if (message.tag != new_first) return;
-    for (SectorPlan& sector : record.sectors)
-      if (sector.expect == Expect::Exact) sector.expect = Expect::BadExact;
   };
   log(now_, "%zu triggers from %s, each sub-event leaving %s", count, tag_text(new_first).c_str(),
       skip_last ? "1 us after its trigger" : "as its trigger message begins");
@@ -2294,6 +2296,106 @@ void Harness::test_fc_reset_sequence(bool skip_last) {
                " us after the Reset message");
       break;
     }
+  check_ring_empty("after the new sequence was read out");
+}
+
+// Tag-order check of every link across a Reset message
+
+void Harness::test_fc_reset_tag_order(bool silent) {
+  auto events = load_cases("tests/cases/one_track.evt");
+  if (events.size() < 6) throw std::runtime_error("one_track.evt holds fewer than six events");
+  int silent_sector = link_option(options_, 1);
+  uint32_t old_first = 0xB3DC2B;
+  uint32_t new_first = 0x33DD41;
+  next_tag_ = old_first;
+
+  // Run the old sequence, every event rejected
+  for (uint32_t i = 0; i < 3; ++i) answer_override_[old_first + i] = false;
+  log(now_, "old sequence %s to %s, all rejected", tag_text(old_first).c_str(), tag_text(old_first + 2).c_str());
+  schedule(plans_from(events, 3), now_ + 2 * kUs, period_);
+  wait_decisions(10 * kUs);
+  check_ring_empty("after the old sequence was rejected");
+
+  // Read the structure counts of every link and the trigger tag-order count
+  auto read_counts = [this] {
+    std::vector<RegisterOp> ops;
+    for (int link = 0; link < 4; ++link) ops.push_back({false, link_register(link, kLinkStructureErrors), 0});
+    ops.push_back({false, kFcTagOrder, 0});
+    RegisterReply reply = transact(*clients_[0], ops);
+    std::array<uint32_t, 5> counts{};
+    if (!reply.received || reply.results.size() != counts.size()) {
+      fail_now("STRUCTURE_ERROR_COUNT and TAG_ORDER_COUNT not read");
+      return counts;
+    }
+    for (size_t i = 0; i < counts.size(); ++i) counts[i] = reply.results[i].data;
+    return counts;
+  };
+  std::array<uint32_t, 5> before = read_counts();
+  log(now_, "before the Reset: STRUCTURE_ERROR_COUNT %u %u %u %u, TAG_ORDER_COUNT %u", before[0], before[1],
+      before[2], before[3], before[4]);
+
+  // Send the Reset message
+  FcMessage reset;
+  reset.command = kFcReset;
+  reset.not_before = now_;
+  fc_->send(reset);
+  run_until([&] { return fc_->idle(); }, now_ + 10 * kUs);
+  log(now_, "Reset message sent");
+
+  // Trigger the new sequence, all accepted, each sub-event leaving 1 us after its trigger
+  next_tag_ = new_first;
+  accept_percent_ = 100;
+  auto plans = plans_from(std::vector<CaseEvent>(events.begin() + 3, events.end()), 3);
+  if (silent) {
+    plans[0].event.present[silent_sector] = false;
+    log(now_, "crate of sector %d sends nothing for tag %s", silent_sector, tag_text(new_first).c_str());
+  }
+  log(now_, "new sequence %s to %s, all accepted", tag_text(new_first).c_str(), tag_text(new_first + 2).c_str());
+  schedule(plans, now_ + 2 * kUs, period_);
+  wait_decisions(10 * kUs);
+  wait_readout(now_ + readout_limit_);
+
+  // Check the decisions of the new sequence sector by sector
+  static const char* const status_names[] = {"OK", "INCOMPLETE", "MISSING", "OVERFLOW"};
+  for (uint32_t i = 0; i < 3; ++i) {
+    uint32_t tag = new_first + i;
+    const TagRecord& record = scoreboard.tag(tag);
+    if (record.decisions.empty()) {
+      fail_now("tag " + tag_text(tag) + " got no decision after the Reset");
+      continue;
+    }
+    const Decision& decision = record.decisions.front();
+    log(now_, "tag %s: flags %02x, sectors bad %x, late %x, %u segments", tag_text(tag).c_str(), decision.flags,
+        decision.sector_bad, decision.sector_late, decision.segments);
+    for (int s = 0; s < 4; ++s) {
+      bool bad = (decision.sector_bad >> s) & 1;
+      bool late = (decision.sector_late >> s) & 1;
+      const ResultRecord* result = scoreboard.result_of(tag, s);
+      std::string status = result ? status_names[result->status & 3] : "no result record";
+      std::string where = "tag " + tag_text(tag) + ": sector " + std::to_string(s);
+      if (silent && i == 0 && s == silent_sector) {
+        if (late) fail_now(where + " sent nothing and was reported late, expected MISSING");
+        else if (!bad) fail_now(where + " sent nothing but is not marked bad, expected MISSING");
+        else if (result && result->status != 2) fail_now(where + " sent nothing but reported " + status);
+        continue;
+      }
+      if (bad) fail_now(where + " marked bad (" + status + ") in the decision after the Reset");
+      if (late) fail_now(where + " reported late after the Reset");
+    }
+  }
+
+  // Compare the counts across the new sequence
+  std::array<uint32_t, 5> after = read_counts();
+  log(now_, "after the new sequence: STRUCTURE_ERROR_COUNT %u %u %u %u, TAG_ORDER_COUNT %u", after[0], after[1],
+      after[2], after[3], after[4]);
+  for (int link = 0; link < 4; ++link)
+    if (after[link] != before[link])
+      fail_now("STRUCTURE_ERROR_COUNT of link " + std::to_string(link) + " rose from " + std::to_string(before[link]) +
+               " to " + std::to_string(after[link]) + " over the Reset and tags " + tag_text(new_first) + " to " +
+               tag_text(new_first + 2));
+  if (after[4] != before[4])
+    fail_now("TAG_ORDER_COUNT rose from " + std::to_string(before[4]) + " to " + std::to_string(after[4]) +
+             ", so the first trigger after the Reset was counted");
   check_ring_empty("after the new sequence was read out");
 }
 
