@@ -149,32 +149,21 @@ int main(int argc, char** argv) {
         generator.shuffle(out.hit_words);
       }
       events.push_back(to_case(event));
-    } else if (options.kind == "three_tracks") {
-      // Three tracks and one noise hit per sector
+    } else if (options.kind == "three_tracks" || options.kind == "one_track") {
+      // Three tracks and one noise hit, or one track and eight noise hits, per sector
+      const int tracks = options.kind == "three_tracks" ? 3 : 1;
+      const int noise = options.kind == "three_tracks" ? 1 : 8;
       GeneratedEvent event;
       event.tag = tag;
       for (int sector = 0; sector < kNumSectors; ++sector) {
         auto& out = event.sectors[sector];
-        for (int track = 0; track < 3; ++track) {
+        for (int track = 0; track < tracks; ++track) {
           const TrueTrack truth = generator.make_hits(generator.draw_track(), settings.resolution);
           out.tracks.push_back(truth);
           const auto words = track_words(truth);
           out.hit_words.insert(out.hit_words.end(), words.begin(), words.end());
         }
-        out.hit_words.push_back(generator.noise_word());
-        generator.shuffle(out.hit_words);
-      }
-      events.push_back(to_case(event));
-    } else if (options.kind == "one_track") {
-      // One track and eight noise hits per sector
-      GeneratedEvent event;
-      event.tag = tag;
-      for (int sector = 0; sector < kNumSectors; ++sector) {
-        auto& out = event.sectors[sector];
-        const TrueTrack truth = generator.make_hits(generator.draw_track(), settings.resolution);
-        out.tracks.push_back(truth);
-        out.hit_words = track_words(truth);
-        for (int n = 0; n < 8; ++n) out.hit_words.push_back(generator.noise_word());
+        for (int n = 0; n < noise; ++n) out.hit_words.push_back(generator.noise_word());
         generator.shuffle(out.hit_words);
       }
       events.push_back(to_case(event));
