@@ -436,7 +436,7 @@ path. Its summary lines matched the record on all four seeds.
      - 2.139 ns (seed 3)
    * - fast control
      - system
-     - Trigger, accept and reject messages
+     - Trigger, accept, reject and Reset messages
      - ``cdc_fifo``, 256 words in block RAM (``u_sram.message_fifo``)
      - Gray 8.0 ns
      - 2.057 ns (seed 4)
@@ -470,6 +470,12 @@ path. Its summary lines matched the record on all four seeds.
      - System reset, for BUSY and block 5
      - ``cdc_reset_sync`` (``u_evb.busy.system_sync``), asynchronous set of
        the BUSY register, ``cdc_bit_sync`` of 3 bits in block 5
+     - None
+     - Not bounded
+   * - fast control
+     - link n
+     - Reset message, as a toggle that restarts the tag-order check
+     - ``cdc_bit_sync`` (``g_sector[n].u_link.sequence_crossing``)
      - None
      - Not bounded
    * - link n, pattern

@@ -102,8 +102,8 @@ Flag                Raised when
 size_mismatch       The trailer count or the number of hit words
                     received differs from the header size.
 tag_order           The tag is not one above the previous sub-event's
-                    tag. The first sub-event after alignment is not
-                    checked.
+                    tag. The first sub-event after alignment or after
+                    a Reset message is not checked.
 code_error          A symbol is not a valid code group, has the wrong
                     running disparity, or a control symbol other than
                     K29.7 appears inside the sub-event.
@@ -163,9 +163,7 @@ is not one above the previous trigger is still queued, and counted. Reset
 means that the next trigger starts a new sequence and is not counted as out
 of order. Tags already queued still get their decisions. The SRAM buffer takes
 every tag after a Reset as newer than the events triggered before it (section
-"SRAM raw-event buffer", "Event order"). The link receivers do not see the
-Reset, so the first sub-event of each link after it is flagged ``tag_order``
-and that sector reports INCOMPLETE for the first tag of the new sequence. A message with a
+"SRAM raw-event buffer", "Event order"). A message with a
 wrong check byte, a code error or a control symbol in a data position is
 dropped and counted. Triggers are at least 0.5 µs apart.
 
@@ -370,6 +368,8 @@ Port                          Dir    Domain     Meaning
 [15:0]                                          cut before their header was complete
 ``misplaced_comma_count``     out    link       Commas seen off the symbol boundary while
 [15:0]                                          aligned, wraps
+``sequence_toggle``           in     fast       Toggled on each Reset message, never
+                                     control    reset
 ``pattern_clk``               in     pattern    Read clock of the hit FIFO
 ``pattern_rst``               in     pattern    Synchronous reset of the read side
 ``hit_valid``                 out    pattern    Hit FIFO word valid (first-word fall-through)
@@ -381,7 +381,8 @@ Port                          Dir    Domain     Meaning
 
 Note that ``link_rx`` alone has the FIFO write port (``hit_valid``,
 ``hit_data``, ``hit_ready``, ``hit_abort`` and ``hit_level``) in the link
-domain.
+domain, and takes the Reset message as a one-cycle pulse
+(``sequence_restart``) in the link domain.
 
 Lanes
 ^^^^^
@@ -553,6 +554,15 @@ follows the specification sections "Sub-event framing", "Structure check" and
 * The next sub-event is checked for tag order only when the one before had no
   error after its K27.7 word, because a tag with a flipped bit can pass as
   valid symbols when its disparity error shows later.
+* A Reset message makes the receiver forget the previous tag, so the next
+  sub-event is not checked for tag order. The message arrives as a toggle
+  (``sequence_toggle``) through a bit synchronizer. In the top-level testbench
+  the receivers forget the tag 131 to 138 ns after the Reset's check byte has
+  reached the fast-control pins, and header 1 reaches the check 234 ns after
+  its K27.7 word starts at the link pins. A sub-event whose K27.7 starts to
+  arrive after the Reset's check byte is therefore not checked, with about
+  90 ns to spare, and one sent after the next trigger message (0.5 µs) has
+  about 0.6 µs.
 * ``size_mismatch`` is set when the hits received or the trailer count differ
   from the header size.
 * Hits past 1,000 are counted but dropped, and set ``oversized``. The END count
@@ -4658,6 +4668,8 @@ File                   Events  Contents
                                noise.
 ``three_tracks.evt``   4       Three tracks and one noise hit in every
                                sector, 37 hit words each
+``one_track.evt``      6       One track and eight noise hits in every
+                               sector, 20 hit words each
 =====================  ======  ===============================================
 
 Event generator

@@ -18,6 +18,7 @@ module link_rx
   /* verilator lint_off SYNCASYNCNET */
   input  logic            rst,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic            sequence_restart,
 
   // Lanes from the I/O shell
   input  logic [3:0][3:0] lane_q,
@@ -811,6 +812,9 @@ module link_rx
       // Check the next tag only against a sub-event received without a code error after
       // its K27.7, because a corrupt tag can pass as valid symbols when the error shows later
       if (!framer_on || (close && next_doubt)) previous_known <= 1'b0;
+
+      // Forget the previous tag on a Reset message, after any header taken in this cycle
+      if (sequence_restart) previous_known <= 1'b0;
 
       // The pattern side was reset and the FIFO flushed, so drop words until the next header
       if (hit_abort) begin

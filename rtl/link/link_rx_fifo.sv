@@ -28,6 +28,9 @@ module link_rx_fifo #(
   output logic [15:0]     structure_error_count,
   output logic [15:0]     misplaced_comma_count,
 
+  // Toggled by each fast-control Reset message
+  input  logic            sequence_toggle,
+
   input  logic            pattern_clk,
   input  logic            pattern_rst,
   output logic            hit_valid,
@@ -47,11 +50,23 @@ module link_rx_fifo #(
   logic [11:0] read_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Restart the tag-order check on a Reset message
+  logic sequence_sync;
+  logic sequence_seen;
+  logic sequence_restart;
+
+  cdc_bit_sync #(.WIDTH(1)) sequence_crossing (.clk(link_clk), .d(sequence_toggle), .q(sequence_sync));
+
+  always_ff @(posedge link_clk) begin
+    sequence_seen <= sequence_sync;
+    sequence_restart <= sequence_sync != sequence_seen;
+  end
+
   link_rx #(
     .TAP_STEP(TAP_STEP), .POSITIONS(POSITIONS), .SETTLE_CYCLES(SETTLE_CYCLES),
     .WINDOW_CYCLES(WINDOW_CYCLES), .LOCK_TIMEOUT(LOCK_TIMEOUT), .FIFO_DEPTH(2048), .DELAY_UP(DELAY_UP)
   ) receiver (
-    .clk(link_clk), .rst(link_rst),
+    .clk(link_clk), .rst(link_rst), .sequence_restart(sequence_restart),
     .lane_q(lane_q), .delay_loadn(delay_loadn), .delay_move(delay_move),
     .delay_direction(delay_direction), .delay_cflag(delay_cflag), .delay_taps(delay_taps),
     .hit_valid(write_valid), .hit_data(write_data), .hit_ready(write_ready),

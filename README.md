@@ -248,9 +248,7 @@ Weaknesses found and left in place:
     sequence must not reuse a tag that an old event still holds, and a
     record of the old sequence that arrives once its sector's cursor has
     reached the new events is compared by value and can close a new slot
-    (`doc/interface.rst`; no run sends one). The link receivers do not see
-    the Reset, so each sector reports INCOMPLETE (`tag_order`) for the
-    first tag of the new sequence. The fast-control domain resets only when PLL_UR loses lock,
+    (`doc/interface.rst`; no run sends one). The fast-control domain resets only when PLL_UR loses lock,
     and a stopped fast-control clock counts only if the PLL drops lock,
     which was checked with the testbench's PLL model only.
 11. The host utility reassembles about 8,000 events per second, so it is a
