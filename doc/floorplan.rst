@@ -80,15 +80,14 @@ the rest of the card's 85.7%.
 Committed placement
 -------------------
 
-The placement of release 1.1 (run 30 of the full place-and-route record,
-seed 1) puts each sector in its own quarter: sectors 0 and 1 on the left
-with their links, sector 0 above and sector 1 below, and sectors 2 and 3
-likewise on the right. The stack and MAC sit under the PHY pins in the upper
-middle, the event builder and fast-control receiver right of the die centre
-between sectors 2 and 3, and the SRAM buffer in the lower middle between the
-two lower sectors.
+The placement of release 1.2 (run 32 of the full place-and-route record,
+seed 4) puts each sector in its own quarter: sectors 0 and 1 on the left
+with their links, and sectors 2 and 3 likewise on the right. The stack and
+MAC sit under the PHY pins in the upper middle, the event builder and
+fast-control receiver right of the die centre between sectors 2 and 3, and
+the SRAM buffer in the lower middle between the two lower sectors.
 
-.. image:: ../runs/full-pnr/placement-run30.png
+.. image:: ../runs/full-pnr/placement-run32.png
 
 The picture shows sectors 0 to 3 in red, orange, green and blue (link
 receiver pale, pattern unit full, fitter between), the event builder and
@@ -98,18 +97,16 @@ in brown and the I/O cells in dark grey.
 =============  =========  ==========  =========  =========
 Clock (MHz)    Seed 1     Seed 2      Seed 3     Seed 4
 =============  =========  ==========  =========  =========
-pattern, 90    100.9      not routed  102.0      107.2
-fast control   115.9      not routed  117.6      121.7
-links, worst   120.8      not routed  101.1      101.7
-system, 125    143.4      not routed  134.1      127.7
-PHY receive    177.5      not routed  184.6      157.4
+pattern, 90    96.5       94.1        80.1       94.5
+fast control   115.9      126.9       121.6      121.5
+links, worst   98.1       108.0       90.6       109.8
+system, 125    137.1      132.6       137.3      136.1
+PHY receive    195.1      190.2       175.8      187.5
 =============  =========  ==========  =========  =========
 
-Seeds 1, 3 and 4 routed in 692 to 829 s. Seed 2 still had about 200 arcs
-left when ``make full-pnr`` stopped it at its limit of an hour. Release 1.0's
-placement of the same plan (run 27) routed in 1,149 to 1,645 s a seed, where
-the free placement of that RTL left 82,000 to 211,000 arcs unrouted after 24
-to 31 minutes (run 26).
+Seeds 2 and 4 routed in about 670 s, seed 3 in 1,235 s and seed 1 in
+2,334 s. Seeds 1 and 3 miss on paths that start at a reset synchronizer
+placed away from the unit that it resets (event builder, link 2).
 
 Without a floorplan the static placer keeps each sector chain together but
 not on its link's side: in seed 1 of run 24, sector 1 sat on the right and

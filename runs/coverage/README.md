@@ -222,3 +222,26 @@ coverage: PASS
 `rtl/link/link_rx.sv` is at 95.1% and `rtl/sram/sram_core.sv` at 94.0%. The
 table of missed lines above belongs to ffc2c2a and was not read again for
 this run.
+
+## Release 1.2 run
+
+`make coverage` ran as part of the release run of commit f136d6e, in a clean
+clone. All 45 runs of `TB_TOP_CI` and `TB_TOP_LONG` passed, among them
+`fc_reset_tag_order` and `fc_reset_tag_order_silent`. The target took
+1,048 s with the build, and the longest runs were `expiry_12ms` (653 s) and
+`accept_10ms` (538 s).
+
+```
+Total coverage (4803/5315) 90.00%
+coverage_report: total line coverage 94.1% (4546 of 4829 lines in 46 files)
+coverage_report: PASS at least 90%
+coverage: runs failed: none
+coverage: runs without coverage: none
+coverage: PASS
+```
+
+The seven new lines are all hit: `rtl/link/link_rx_fifo.sv` (3 lines) and
+`rtl/top/card_core.sv` (29 lines) are at 100%, and `rtl/link/link_rx.sv`
+stays at 95.1%. The 46th file is `link_rx_fifo.sv`, which first holds a
+line coverage point now. The table of missed lines above belongs to
+ffc2c2a and was not read again.

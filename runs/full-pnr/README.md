@@ -1196,3 +1196,81 @@ The bitstream of seed 1 packs (`ecppack --compress`, 1,754,283 bytes) and
 the flash image with it passes its check.
 
 ![Placement, run 30, seed 1](placement-run30.png)
+
+## Run 31: the Reset message reaches the link receivers
+
+Run 31 is the `full-pnr` target of `make release` on a clean clone of
+40dd45f, whose RTL adds one toggle register in the fast-control domain and,
+for each link, a two-flop synchronizer and two registers that restart the
+tag-order check on a Reset message. The netlist has 51,236 LUT4, 6,346
+carry cells, 733 LUT RAM cells, 47,153 flip-flops (17 more than run 30),
+161 EBRs and 124 multipliers, and placement filled 72,096 logic cells
+(86.2%). The flow is that of run 30, with seed 1 committed.
+
+| Clock | Required | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| pattern_clk | 90.0 MHz | 96.5 MHz | 94.1 MHz | 80.1 MHz (fail) | 94.5 MHz |
+| fc_clk_pll | 100.0 MHz | 115.9 MHz | 126.9 MHz | 121.6 MHz | 121.5 MHz |
+| link_clk_div[0] | 100.0 MHz | 135.4 MHz | 134.1 MHz | 115.0 MHz | 121.0 MHz |
+| link_clk_div[1] | 100.0 MHz | 142.0 MHz | 160.7 MHz | 140.1 MHz | 155.7 MHz |
+| link_clk_div[2] | 100.0 MHz | 98.1 MHz (fail) | 108.0 MHz | 90.6 MHz (fail) | 109.8 MHz |
+| link_clk_div[3] | 100.0 MHz | 127.3 MHz | 120.0 MHz | 128.8 MHz | 131.5 MHz |
+| phy_rx_clk | 125.0 MHz | 195.1 MHz | 190.2 MHz | 175.8 MHz | 187.5 MHz |
+| system_clk | 125.0 MHz | 137.1 MHz | 132.6 MHz | 137.3 MHz | 136.1 MHz |
+| Router1 time | | 2,479 s | 620 s | 1,283 s | 649 s |
+
+Seeds 2 and 4 meet every clock, and the routed-delay and hold check passes
+on all four seeds (hold worst slack 0.317 to 0.359 ns, 277 Gray pointer bits
+with at least 6.086 ns of slack, 554 bridge payload bits with at least
+2.252 ns). The committed seed 1 missed link 2, so the target failed:
+
+```
+check_release_timing: committed seed 1 does NOT meet the criterion; other seeds meeting it: 2, 4
+check_release_timing: goal of 5% on every clock of the committed seed not met; goal of three seeds of four not met (2 of 4)
+```
+
+Every failing path, and the closest path of the pattern clock and of link 2
+on the seeds that meet, starts at a reset synchronizer that the floorplan
+leaves free to drift from its unit, as in runs 28 to 30:
+
+```
+12.49 ns (10.48 routing) u_evb_pattern_reset.cdc_hold -> u_evb.builder.segments/CE       pattern, seed 3
+11.04 ns (8.96 routing)  g_link_reset[2].u_reset.cdc_hold -> receiver.room_for_two/DI    link 2, seed 3
+10.20 ns (8.12 routing)  g_link_reset[2].u_reset.cdc_hold -> receiver.room_for_two/DI    link 2, seed 1
+10.59 ns (8.76 routing)  u_evb_pattern_reset.cdc_hold -> u_evb.builder.open_tag/CE       pattern, seed 4
+```
+
+The new crossings are short: the toggle reached the four synchronizers in
+0.96 to 1.64 ns on seed 3. Seed 4, which met every clock with the best
+pattern-clock figure of the two, is committed from f136d6e on. A
+registered copy of each reset next to its unit, which would address the
+cause, was not tried.
+
+![Placement, run 31, seed 1](placement-run31.png)
+
+## Run 32: release 1.2
+
+Run 32 is the `full-pnr` target of `make release` on a clean clone of
+f136d6e, whose RTL and flow are those of run 31 with seed 4 committed. Every
+seed gave exactly the clock figures, routed delays and hold slacks of run
+31, because nextpnr is deterministic for one netlist and seed. The routing
+times differ (2,334, 668, 1,235 and 674 s on seeds 1 to 4) because other
+release targets shared the machine. The whole target took 3,115 s.
+
+```
+check_routed_delays: Gray pointer bit: 277 endpoints, worst slack 6.086 ns, 0 over their limit
+check_routed_delays: bridge payload: 554 endpoints, worst slack 2.953 ns, 0 over their limit
+check_routed_delays: LUT RAM FIFO data: 84 endpoints, worst slack 7.451 ns, 0 over their limit
+check_routed_delays: bridge settling: 14 payloads, worst margin 4.148 ns, 0 late
+check_routed_delays: hold: 118294 register inputs, worst slack 0.359 ns, 0 violations
+check_release_timing: committed seed 4 meets the criterion; other seeds meeting it: 2
+check_release_timing: goal of 5% on every clock of the committed seed not met; goal of three seeds of four not met (2 of 4)
+```
+
+The check lines are seed 4's. The release criterion is met by seeds 4 and
+2. The goals are missed as in run 31, on the pattern clock of the committed
+seed (94.5 MHz, 4.9%) and on seeds 1 and 3. The bitstream of seed 4 packs
+(`ecppack --compress`, 1,753,409 bytes) and the flash image with it passes
+its check.
+
+![Placement, run 32, seed 4](placement-run32.png)

@@ -1,5 +1,54 @@
 # Top-level testbench runs
 
+## The Reset message and the link receivers' tag-order check
+
+Two runs were added from the specification's rules for the Reset message and
+the structure check, and the two earlier Reset runs were changed to expect no
+`tag_order` flag after the Reset. All four ran on the RTL of 6cdada2 (release
+1.1 with documents) and on 40dd45f, and all four are in the CI list.
+
+| Run | What it drives | 6cdada2 | 40dd45f |
+|---|---|---|---|
+| `fc_reset_tag_order` | Tags 0xB3DC2B to 0xB3DC2D with 20-hit sectors (`one_track.evt`), rejected, Reset, tags 0x33DD41 to 0x33DD43 accepted, each sub-event 1 us after its trigger | FAIL | PASS (12 s) |
+| `fc_reset_tag_order_silent` | As above, with sector 1 silent for 0x33DD41 | FAIL | PASS (12 s) |
+| `fc_reset_sequence` | Unchanged input, now expecting no flag after the Reset | FAIL | PASS (15 s) |
+| `fc_reset_skipped_tag` | Unchanged input, now expecting no flag after the Reset | FAIL | PASS (24 s) |
+
+On 6cdada2 each link compared header 1 of the new sequence with the last
+tag of the old one:
+
+```
+[   575.697 us] after the new sequence: STRUCTURE_ERROR_COUNT 1 1 1 1, TAG_ORDER_COUNT 0
+[   607.929 us] error: tag 3398977 (0x33dd41): sector 0 marked bad (INCOMPLETE) in the decision after the Reset
+[   607.929 us] error: STRUCTURE_ERROR_COUNT of link 0 rose from 0 to 1 over the Reset and tags 3398977 (0x33dd41) to 3398979 (0x33dd43)
+fc_reset_tag_order: FAIL tag 3398977 (0x33dd41): sector 0 marked bad (INCOMPLETE) in the decision after the Reset (and 12 more)
+[   607.929 us] error: tag 3398978 (0x33dd42): sector 1 marked bad (INCOMPLETE) in the decision after the Reset
+fc_reset_tag_order_silent: FAIL tag 3398977 (0x33dd41): sector 0 marked bad (INCOMPLETE) in the decision after the Reset (and 13 more)
+```
+
+The fast-control domain now toggles a bit on each Reset message, a bit
+synchronizer carries it into each link domain, and its edge clears the
+receiver's `previous_known`. `TAG_ORDER_COUNT` of the fast-control receiver
+stayed at 0 on both RTLs, and sector 1 of 0x33DD41 in the silent run is
+MISSING and not late on both.
+
+The margin in the specification's structure check was measured once with
+display statements in a copy of 40dd45f that was not committed, running
+`fc_reset_sequence` with the new sub-events queued as the Reset message
+left the driver. The Reset's check byte ended on the wire at 487,405 ns,
+`reset_valid` rose at 487,505 ns and the four receivers forgot the tag at
+487,537 to 487,543 ns. The first new K27.7 words had started 93 ns before the
+check byte ended and reached the check at 487,552 to 487,583 ns, unflagged.
+Every later header 1 reached the check 234 to 240 ns after its K27.7 started.
+
+### Not checked
+
+* No run sends the first new sub-event so early that its header 1 reaches
+  the check before the Reset is known; the specification gives that margin.
+* A late sub-event of the old sequence that arrives after the Reset is now
+  the one left unchecked, and the first new sub-event is compared with it;
+  no run sends one.
+
 ## Three faults at the card's pins: a corrupt lane in K27.7, a stopped link clock, the Reset message
 
 Five runs were added to the top-level testbench, written from the
