@@ -184,3 +184,19 @@ PASS release-xcheck (173 s, processor 98 s)
 The targets took about 40% less time than in run 8. The run was on another
 machine of the same kind with fewer jobs beside it, so the two figures are
 not a like-for-like comparison.
+
+## Run 10: release 1.2 with its two new runs
+
+`.ci/run` on a clean clone of e722d1c, whose RTL and testbench are those of
+release 1.2, with an empty `HOME`, passed 58 of 58 targets in 5 min 43 s.
+The top-level testbench now runs 22 of its 45 runs in CI. Nothing else ran
+on the machine. The longest targets:
+
+```
+PASS mutation (299 s, processor 1843 s)
+PASS tb-top-1 (247 s, processor 250 s)
+PASS top-pack (200 s, processor 192 s)
+PASS eth-mac-planted (174 s, processor 683 s)
+PASS pattern-sim (161 s, processor 104 s)
+PASS release-xcheck (146 s, processor 85 s)
+```
