@@ -150,7 +150,7 @@ gives the commit that it ran on.
 | Link realigned within 1 ms | first good sub-event 371.5 us after the clock returned (`r4_link_clock_stop`) | `make tb-top-full` |
 | A sector back after 155 skipped tags, or a long outage, holds up no other sector | longest wait 144 and 243 cycles against the 1,024-cycle hold | `make evb-test` (`skip_return`, `outage_return`) |
 | Decisions in tag order, one per tag, within 100 us | every top-level run; 96.58 us at worst in the event-builder test `burst_silent` | `make tb-top-full`, `make evb-test` |
-| Stated rates in a full-length run of the whole card | as in the release table, no raw word or segment record lost | `make tb-top-rates`, release 1.1 |
+| Stated rates in a full-length run of the whole card | as in the release table, no raw word or segment record lost | `make tb-top-rates`, release 1.2 |
 | Accepted events read out bit for bit, rejected events freed, accept at 10 ms, expiry at 12 ms | raw records and segments compared with the links and the model | `make tb-top-full` (`readout_half_accepted`, `rejected_freed`, `accept_10ms`, `expiry_12ms`) |
 | Readout after a fast-control reset bounded | every event accepted after the reset reaches the host within 1.2 ms of its trigger (270 us at worst), where it waited for the 12 ms expiry before | `fc_reset_readout` in `make tb-top-full` |
 | Readout of 25 kHz of 200-hit events (80 MB/s) | 36.8 kHz and 121.5 MB/s in 9,000-byte datagrams, 35.1 kHz in 1,500-byte datagrams, at the stack's ports | `make eth-stack-test` (test `rate`) |
