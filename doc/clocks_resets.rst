@@ -346,12 +346,13 @@ Fast-control Reset message and reload
 The Reset message (K28.6) on the fast-control link resets no domain. The
 fast-control receiver forgets the previous trigger tag, so the next trigger
 is not counted in ``TAG_ORDER_COUNT``, and tags already queued keep their
-decisions. Each link receiver forgets the tag of its previous sub-event as
-well, so the first sub-event of each link after the message is not checked
-for tag order. The message also goes to the SRAM buffer with the triggers,
-accepts and rejects, and the buffer takes every later tag as newer than the
-events that it still holds (interface specification, section "Where
-requests meet on one resource").
+decisions. Each link receiver takes the first sub-event after the message
+whose tag is not one above the previous one as the start of the new sequence
+and does not check it for tag order, so a sub-event of an old tag that
+arrives after the message is still checked. The message also goes to the
+SRAM buffer with the triggers, accepts and rejects, and the buffer takes
+every later tag as newer than the events that it still holds (interface
+specification, section "Where requests meet on one resource").
 
 A write of the reload key to ``RELOAD`` of block 11 pulls ``reload_n``
 (PROGRAMN) low 1 ms later. The device then configures again from the flash,

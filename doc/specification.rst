@@ -102,8 +102,9 @@ Flag                Raised when
 size_mismatch       The trailer count or the number of hit words
                     received differs from the header size.
 tag_order           The tag is not one above the previous sub-event's
-                    tag. The first sub-event after alignment or after
-                    a Reset message is not checked.
+                    tag. The first sub-event after alignment is not
+                    checked, nor, after a Reset message, the first one
+                    whose tag is not one above the previous one.
 code_error          A symbol is not a valid code group, has the wrong
                     running disparity, or a control symbol other than
                     K29.7 appears inside the sub-event.
@@ -554,15 +555,19 @@ follows the specification sections "Sub-event framing", "Structure check" and
 * The next sub-event is checked for tag order only when the one before had no
   error after its K27.7 word, because a tag with a flipped bit can pass as
   valid symbols when its disparity error shows later.
-* A Reset message makes the receiver forget the previous tag, so the next
-  sub-event is not checked for tag order. The message arrives as a toggle
+* A Reset message keeps the previous tag and opens a restart of the check.
+  While the restart is open, a sub-event whose tag is one above the previous
+  one is checked as before, because sub-events of old tags can still arrive
+  after the message. The first header whose tag is not one above starts the
+  new sequence. It is not flagged and closes the restart, as does a header
+  taken with no previous tag known. The message arrives as a toggle
   (``sequence_toggle``) through a bit synchronizer. In the top-level testbench
-  the receivers forget the tag 131 to 138 ns after the Reset's check byte has
-  reached the fast-control pins, and header 1 reaches the check 234 ns after
-  its K27.7 word starts at the link pins. A sub-event whose K27.7 starts to
-  arrive after the Reset's check byte is therefore not checked, with about
-  90 ns to spare, and one sent after the next trigger message (0.5 µs) has
-  about 0.6 µs.
+  the receivers open the restart 131 to 138 ns after the Reset's check byte
+  has reached the fast-control pins, and header 1 reaches the check 234 ns
+  after its K27.7 word starts at the link pins. A sub-event of the new
+  sequence whose K27.7 starts to arrive after the Reset's check byte is
+  therefore taken as its start with about 90 ns to spare, and one sent after
+  the next trigger message (0.5 µs) has about 0.6 µs.
 * ``size_mismatch`` is set when the hits received or the trailer count differ
   from the header size.
 * Hits past 1,000 are counted but dropped, and set ``oversized``. The END count

@@ -547,6 +547,8 @@ module link_rx
   subevent_status_t   flags;
   logic [15:0]        size;
   logic               previous_known;
+  logic               restart_pending;
+  logic               restart_open;
   logic               tag_doubt;
   logic [15:0]        hits_received;
   logic               hits_full;
@@ -586,6 +588,9 @@ module link_rx
   // END status, END count and raw step word hold still in the cycle of their FIFO write
   assign hit_data = {hit_kind, hit_end ? {end_status, 8'h00, end_hits} : raw_step_word};
 
+  // Take a Reset message as open from the cycle in which it arrives
+  assign restart_open = restart_pending || sequence_restart;
+
   // Follow the alignment a cycle late, to keep the alignment logic off the framing paths
   always_ff @(posedge clk) framer_on <= aligned && !rst;
 
@@ -620,8 +625,10 @@ module link_rx
     logic             raw_push;
     logic             raw_first;
     logic             start;
+    logic             sequence_begun;
 
     start = 1'b0;
+    sequence_begun = 1'b0;
     next_frame = frame;
     next_flags = flags;
     next_hits = hits_received;
@@ -687,8 +694,10 @@ module link_rx
             close = 1'b1;
           end else begin
             raw_push = 1'b1;
-            if (previous_known && frame_tag_skip != 2'b00)
+            if (previous_known && frame_tag_skip != 2'b00 && !restart_open)
               next_flags.tag_order = 1'b1;
+            if (!previous_known || frame_tag_skip != 2'b00)
+              sequence_begun = 1'b1;
             if (frame_error || frame_any_k) begin
               next_flags.code_error = 1'b1;
               next_doubt = 1'b1;
@@ -755,6 +764,7 @@ module link_rx
       held_valid <= 1'b0;
       subevent_open <= 1'b0;
       previous_known <= 1'b0;
+      restart_pending <= 1'b0;
       tag_doubt <= 1'b0;
       dropping <= 1'b0;
       hits_full <= 1'b0;
@@ -813,8 +823,9 @@ module link_rx
       // its K27.7, because a corrupt tag can pass as valid symbols when the error shows later
       if (!framer_on || (close && next_doubt)) previous_known <= 1'b0;
 
-      // Forget the previous tag on a Reset message, after any header taken in this cycle
-      if (sequence_restart) previous_known <= 1'b0;
+      // Keep a Reset message open until the first header that does not follow the previous
+      // tag. Sub-events of old tags can still arrive after it, so the new sequence starts there.
+      restart_pending <= restart_open && !sequence_begun;
 
       // The pattern side was reset and the FIFO flushed, so drop words until the next header
       if (hit_abort) begin

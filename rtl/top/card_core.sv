@@ -4,7 +4,7 @@ module card_core
   import card_pkg::*;
   import sys_pkg::*;
 #(
-  parameter logic [31:0] IMAGE_ID = 32'h4854_0102
+  parameter logic [31:0] IMAGE_ID = 32'h4854_0103
 ) (
   // Sector links from the I/O shell
   input  logic [3:0]            link_clk,

@@ -269,11 +269,13 @@ Weaknesses found and left in place:
     sequence must not reuse a tag that an old event still holds, and a
     record of the old sequence that arrives once its sector's cursor has
     reached the new events is compared by value and can close a new slot
-    (`doc/interface.rst`; no run sends one). Each link receiver forgets its
-    previous tag at the Reset, so a late sub-event of the old sequence that
-    arrives after it is the one left unchecked, and the first sub-event of
-    the new sequence is then compared with it; no run sends one. The
-    fast-control domain resets only when PLL_UR loses lock,
+    (`doc/interface.rst`; no run sends one). A link receiver starts the
+    new tag sequence at the first header after the Reset whose tag is not
+    one above the previous one. A new sequence that goes on from the old
+    tag keeps that restart open, so the next tag-order fault of that link
+    is not flagged, and a late old sub-event that is itself out of order is
+    taken as the start, so the first new one is flagged; no run sends
+    either. The fast-control domain resets only when PLL_UR loses lock,
     and a stopped fast-control clock counts only if the PLL drops lock,
     which was checked with the testbench's PLL model only.
 12. The host utility reassembles about 8,000 events per second, so it is a
