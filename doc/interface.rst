@@ -1305,14 +1305,15 @@ reset plan gives what each reset does.
        than every old event with another tag, whatever its tag value. A raw,
        result or segment record of the new sequence closes the old slots of
        its sector that are still open as missing, and a raw header that comes
-       before its trigger waits for it. A record with an old event's own tag
-       still goes to that event, such as the MISSING result of a tag that a
-       crate skipped. A decision of the new sequence passes over old events
-       without a decision, which are then freed without readout and counted
-       in ``EXPIRED``. Send the Reset only after every event of the old
-       sequence has had its accept or reject, because an old event that still
-       waits for one is lost this way, and do not start the new sequence at a
-       tag that an old event still holds.
+       before its trigger waits for it. A record or decision with an old
+       event's own tag still goes to that event, such as the MISSING result
+       of a tag that a crate skipped, or the sub-events and the reject of a
+       tag triggered just before the Reset. A decision of the new sequence
+       passes over old events without a decision, which are then freed
+       without readout and counted in ``EXPIRED``. Send the accept or reject
+       of every old event before the first one of the new sequence, because
+       an old event that still waits for one is lost this way, and do not
+       start the new sequence at a tag that an old event still holds.
    * - SRAM buffer
      - An accept and a reject for the same tag
      - The first one to arrive decides the event. The second is dropped and

@@ -3527,7 +3527,8 @@ These rules hold in normal operation:
   segment and decision that reaches the engine after it, and whose tag
   differs from that of an event triggered before it, is taken as newer than
   that event, whatever its tag value, until the head has freed those events.
-  An equal tag still matches, because the result that an old event owes for
+  An equal tag still matches, because an old event's sub-events and its
+  accept or reject can come after the Reset, and the result that it owes for
   a skipped tag is posted only when its link moves on to the new sequence.
   The newest tag is unknown until the first trigger of the new sequence. A
   record of the new sequence that finds its cursor on an older event

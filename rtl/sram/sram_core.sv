@@ -430,8 +430,8 @@ module sram_core
 
   // Mark an event triggered before the last Reset message. A tag that reaches the engine
   // after the Reset and differs from such an event's tag is newer, whatever its value. An
-  // equal tag still matches, because a result that the old sequence owes can come after the
-  // Reset: the event builder posts MISSING for a skipped tag only once the link moves on.
+  // equal tag still matches, because an old event's records and decision can come after the
+  // Reset, and the event builder posts MISSING for a skipped tag only once the link moves on.
   logic          entry_old;
   ring_pointer_t old_distance;
 
@@ -522,10 +522,12 @@ module sram_core
     if (stage == E_COMPARE) head_closed <= &d_raw_closed && &d_result_closed;
 
 
+  // Pop a decision that matches its event. An event from before a Reset also sets tag_ahead,
+  // so its own decision after the Reset would otherwise stay queued and count in UNKNOWN.
   always_comb begin
     decide_pop = 1'b0;
     if (op_is[OP_DECIDE])
-      decide_pop = message_at_end || !tag_ahead;
+      decide_pop = message_at_end || tag_equal || !tag_ahead;
   end
 
   assign message_taken = exec_cycle && (op_is[OP_ALLOC] || op_is[OP_SKIP_MESSAGE] || decide_pop);

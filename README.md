@@ -265,19 +265,19 @@ Weaknesses found and left in place:
 11. A fast-control reset loses the decisions of the tags in its queue, as
     the specification states. After a Reset message the SRAM buffer takes
     every tag that differs from an old event's as newer, so an old event
-    that still waits for its decision is freed without readout, a new
-    sequence must not reuse a tag that an old event still holds, and a
-    record of the old sequence that arrives once its sector's cursor has
-    reached the new events is compared by value and can close a new slot
-    (`doc/interface.rst`; no run sends one). A link receiver starts the
-    new tag sequence at the first header after the Reset whose tag is not
-    one above the previous one. A new sequence that goes on from the old
-    tag keeps that restart open, so the next tag-order fault of that link
-    is not flagged, and a late old sub-event that is itself out of order is
-    taken as the start, so the first new one is flagged; no run sends
-    either. The fast-control domain resets only when PLL_UR loses lock,
-    and a stopped fast-control clock counts only if the PLL drops lock,
-    which was checked with the testbench's PLL model only.
+    whose decision comes after the first decision of the new sequence is
+    freed without readout, a new sequence must not reuse a tag that an old
+    event still holds, and a record of the old sequence that arrives once
+    its sector's cursor has reached the new events is compared by value and
+    can close a new slot (`doc/interface.rst`; no run sends one). A link
+    receiver starts the new tag sequence at the first header after the Reset
+    whose tag is not one above the previous one. A new sequence that goes on
+    from the old tag keeps that restart open, so the next tag-order fault of
+    that link is not flagged, and a late old sub-event that is itself out of
+    order is taken as the start, so the first new one is flagged; no run
+    sends either. The fast-control domain resets only when PLL_UR loses
+    lock, and a stopped fast-control clock counts only if the PLL drops
+    lock, which was checked with the testbench's PLL model only.
 12. The host utility reassembles about 8,000 events per second, so it is a
     tool for setup, monitoring and tests, not for full-rate readout.
 13. Dual boot and the reload have not been tried on a device; the flash is
