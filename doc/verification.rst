@@ -549,6 +549,21 @@ its sections "Fast-control reset" and "Block 7, SRAM buffer".
      - Sector 1 MISSING for 0x33DD41 and not late. Otherwise as
        ``fc_reset_tag_order``, so the first sub-event of link 1 after the
        Reset (0x33DD42) is not flagged.
+   * - ``fc_reset_late_subevent``
+     - ``one_track.evt``. Tags 0xF9DA8C to 0xF9DA8E with a 20-hit sub-event
+       on every link, all rejected. A Reset message follows the trigger of
+       0xF9DA8E directly, and the sub-events of 0xF9DA8E leave 1 µs after
+       its check byte. Once the ring is empty, tags 0x79DD0C to 0x79DD0E,
+       all accepted, each sub-event leaving 1 µs after its trigger.
+     - No sector of the six tags bad or late in its decision, and every
+       event of the new tags read out bit for bit. ``STRUCTURE_ERROR_COUNT``
+       of every link, ``TAG_ORDER_COUNT``, ``LATE_RESULT_COUNT``,
+       ``UNKNOWN_RESULT_COUNT``, ``EXPIRED``, ``FORCED``, ``TRUNCATED``,
+       ``LATE``, ``UNKNOWN`` and ``TIMEOUTS`` unchanged over both sequences.
+       ``STORED`` rises by 3 over each sequence, ``REJECTED`` by 3 over the
+       old one and ``READ_OUT`` by 3 over the new one. Every ``PENDING`` 0,
+       BUSY never asserted after the Reset, and the ring empty after each
+       sequence.
 
 Run them with:
 
@@ -571,7 +586,7 @@ Run them with:
        ``mac_rx_errors``, ``link_marker_error``, ``link_clock_stop_status``,
        ``link_clock_stop_record``, ``fc_reset_sequence``,
        ``fc_reset_skipped_tag``, ``fc_reset_tag_order``,
-       ``fc_reset_tag_order_silent``
+       ``fc_reset_tag_order_silent``, ``fc_reset_late_subevent``
    * - ``make tb-top-1``, ``tb-top-2``, ``tb-top-3``
      - The CI subset in three parts that CI runs side by side, part n
        taking every third test from the n-th on. The parts share one build,

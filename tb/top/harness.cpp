@@ -242,6 +242,19 @@ void Harness::unlock_pll(Pll pll, Time from, Time length) {
 
 void Harness::link_restarted_window(int link, Time restart) { realign_from_[link] = restart; }
 
+void Harness::release_subevents(uint32_t tag, Time not_before) {
+  held_tags_.erase(tag);
+  for (auto it = held_subevents_.begin(); it != held_subevents_.end();) {
+    if (it->tag != tag) {
+      ++it;
+      continue;
+    }
+    it->not_before = not_before;
+    links_[it->sector]->queue(*it);
+    it = held_subevents_.erase(it);
+  }
+}
+
 bool Harness::finish(const std::string& test) {
   // Results of a realigning link count as anything until its first good result
   for (int s = 0; s < 4; ++s) {
@@ -376,7 +389,8 @@ bool Harness::run(const std::string& test) {
       sector.hits = subevent.hits;
       if (subevent.fault == Fault::ShortFrame) sector.hits.resize(sector.hits.size() / 2);
       if (subevent.fault == Fault::Oversized) sector.hits.resize(1000);
-      links_[s]->queue(subevent);
+      if (held_tags_.count(message.tag)) held_subevents_.push_back(subevent);
+      else links_[s]->queue(subevent);
     }
   };
   for (int n = 0; n < 4; ++n)

@@ -90,6 +90,8 @@ class Harness {
   uint32_t next_tag() { return next_tag_++ & kTagMask; }
   std::vector<EventPlan> plans_from(const std::vector<CaseEvent>& events, size_t count);
   void link_restarted_window(int link, Time restart);
+  // Queue the held sub-events of a tag on their links
+  void release_subevents(uint32_t tag, Time not_before);
 
   // Ethernet, registers and flash
   bool run_system(const std::string& test, Time start);
@@ -128,6 +130,7 @@ class Harness {
   void test_link_clock_stop_record();
   void test_fc_reset_sequence(bool skip_last);
   void test_fc_reset_tag_order(bool silent);
+  void test_fc_reset_late_subevent();
 
   Card& card_;
   Options options_;
@@ -173,6 +176,9 @@ class Harness {
   std::vector<std::string> setup_errors_;
   std::vector<std::pair<Time, bool>> busy_changes_;
   std::map<uint32_t, EventPlan> planned_;
+  // Tags whose sub-events wait in held_subevents_ until release_subevents
+  std::set<uint32_t> held_tags_;
+  std::vector<Subevent> held_subevents_;
   // Link windows in which a sector's results may be anything: restart time to the first result seen OK
   std::array<Time, 4> realign_from_{kNever, kNever, kNever, kNever};
   std::array<Time, 4> realigned_at_{kNever, kNever, kNever, kNever};

@@ -91,6 +91,8 @@ constexpr uint32_t kBadFrames = 0x904C;
 constexpr uint32_t kDatagramLimit = 0x9020;
 constexpr uint32_t kFcCountClear = 0x5024;
 constexpr uint32_t kFcTagOrder = 0x5014;
+constexpr uint32_t kFcLateResults = 0x503C;
+constexpr uint32_t kFcUnknownResults = 0x5040;
 constexpr uint32_t kLinkStructureErrors = 0x00C;
 constexpr uint32_t kCorruptCount = 0x6004;
 
@@ -384,7 +386,7 @@ bool Harness::run_system(const std::string& test, Time) {
       "bad_crc", "jumbo_readout", "flash_update", "rates", "register_map", "mdio", "mac_rx_errors",
       "sram_late_records", "fc_reset_readout", "link_marker_error", "link_clock_stop_status",
       "link_clock_stop_record", "fc_reset_sequence", "fc_reset_skipped_tag", "fc_reset_tag_order",
-      "fc_reset_tag_order_silent"};
+      "fc_reset_tag_order_silent", "fc_reset_late_subevent"};
   if (!names.count(test)) return false;
   int count = int(options_.number("events", 12));
   Time period = Time(options_.number("period_us", 20) * kUs);
@@ -1423,6 +1425,7 @@ void Harness::run_function(const std::string& test) {
   else if (test == "fc_reset_skipped_tag") test_fc_reset_sequence(true);
   else if (test == "fc_reset_tag_order") test_fc_reset_tag_order(false);
   else if (test == "fc_reset_tag_order_silent") test_fc_reset_tag_order(true);
+  else if (test == "fc_reset_late_subevent") test_fc_reset_late_subevent();
   else fail_now("no branch for test " + test);
 }
 
@@ -2396,6 +2399,191 @@ void Harness::test_fc_reset_tag_order(bool silent) {
   if (after[4] != before[4])
     fail_now("TAG_ORDER_COUNT rose from " + std::to_string(before[4]) + " to " + std::to_string(after[4]) +
              ", so the first trigger after the Reset was counted");
+  check_ring_empty("after the new sequence was read out");
+}
+
+// Sub-events of the last old tag reaching the links after a Reset message
+
+void Harness::test_fc_reset_late_subevent() {
+  auto events = load_cases("tests/cases/one_track.evt");
+  if (events.size() < 6) throw std::runtime_error("one_track.evt holds fewer than six events");
+  uint32_t old_first = 0xF9DA8C;
+  uint32_t old_last = old_first + 2;
+  uint32_t new_first = 0x79DD0C;
+
+  // List the counters that the Reset must leave alone, with their rise over each sequence
+  struct Counter {
+    std::string name;
+    uint32_t address;
+    uint32_t old_rise;
+    uint32_t new_rise;
+  };
+  std::vector<Counter> counters;
+  for (int link = 0; link < 4; ++link)
+    counters.push_back({"link " + std::to_string(link) + " STRUCTURE_ERROR_COUNT",
+                        link_register(link, kLinkStructureErrors), 0, 0});
+  counters.push_back({"TAG_ORDER_COUNT", kFcTagOrder, 0, 0});
+  counters.push_back({"LATE_RESULT_COUNT", kFcLateResults, 0, 0});
+  counters.push_back({"UNKNOWN_RESULT_COUNT", kFcUnknownResults, 0, 0});
+  counters.push_back({"STORED", kSramStored, 3, 3});
+  counters.push_back({"READ_OUT", kSramReadOut, 0, 3});
+  counters.push_back({"REJECTED", kSramRejected, 3, 0});
+  counters.push_back({"EXPIRED", kSramExpired, 0, 0});
+  counters.push_back({"FORCED", kSramForced, 0, 0});
+  counters.push_back({"TRUNCATED", kSramTruncated, 0, 0});
+  counters.push_back({"LATE", kSramLate, 0, 0});
+  counters.push_back({"UNKNOWN", kSramUnknown, 0, 0});
+  counters.push_back({"TIMEOUTS", kSramTimeouts, 0, 0});
+
+  // Read every counter in one request
+  auto read_counts = [&](const char* when) {
+    std::vector<RegisterOp> ops;
+    for (const Counter& counter : counters) ops.push_back({false, counter.address, 0});
+    RegisterReply reply = transact(*clients_[0], ops);
+    std::vector<uint32_t> counts;
+    bool errors = false;
+    for (auto& result : reply.results) errors = errors || result.error;
+    if (!reply.received || reply.results.size() != counters.size() || errors) {
+      fail_now(std::string("counters not read ") + when);
+      return counts;
+    }
+    std::string text;
+    for (size_t i = 0; i < counters.size(); ++i) {
+      counts.push_back(reply.results[i].data);
+      text += (i ? ", " : "") + counters[i].name + " " + std::to_string(reply.results[i].data);
+    }
+    log(now_, "counters %s: %s", when, text.c_str());
+    return counts;
+  };
+
+  // Compare two readings against the rises of one sequence
+  auto compare = [&](const std::vector<uint32_t>& from, const std::vector<uint32_t>& to, bool old_sequence,
+                     const std::string& span) {
+    if (from.size() != counters.size() || to.size() != counters.size()) return;
+    for (size_t i = 0; i < counters.size(); ++i) {
+      uint32_t rise = old_sequence ? counters[i].old_rise : counters[i].new_rise;
+      if (to[i] - from[i] != rise)
+        fail_now(counters[i].name + " went from " + std::to_string(from[i]) + " to " + std::to_string(to[i]) +
+                 " over " + span + ", expected a rise of " + std::to_string(rise));
+    }
+  };
+  std::vector<uint32_t> before = read_counts("before the old sequence");
+
+  // Hold the sub-events of the last old tag until 1 us after the Reset's check byte
+  next_tag_ = old_first;
+  held_tags_.insert(old_last);
+  for (uint32_t i = 0; i < 3; ++i) answer_override_[old_first + i] = false;
+  auto reset_end = std::make_shared<Time>(kNever);
+  fc_->on_sent = [this, previous = fc_->on_sent, reset_end, old_last](const FcMessage& message) {
+    previous(message);
+    if (message.command != kFcReset || *reset_end != kNever) return;
+    *reset_end = message.end;
+    release_subevents(old_last, message.end + 1 * kUs);
+    log(now_, "Reset message ended %.3f us after the trigger of %s, its sub-events leave 1 us from now",
+        double(message.end - scoreboard.tag(old_last).trigger_end) / double(kUs), tag_text(old_last).c_str());
+  };
+
+  // Trigger the old sequence, all rejected, with the Reset message right behind its last trigger
+  Time start = now_ + 2 * kUs;
+  log(now_, "old sequence %s to %s, all rejected, Reset message behind %s", tag_text(old_first).c_str(),
+      tag_text(old_last).c_str(), tag_text(old_last).c_str());
+  schedule(plans_from(events, 3), start, period_);
+  FcMessage reset;
+  reset.command = kFcReset;
+  reset.not_before = start + 2 * period_;
+  fc_->send(reset);
+  wait_decisions(10 * kUs);
+
+  // Check that the stimulus came out as planned
+  const TagRecord& last = scoreboard.tag(old_last);
+  if (*reset_end == kNever) {
+    fail_now("Reset message never left the fast-control driver");
+  } else {
+    if (last.trigger_end == kNever || *reset_end > last.trigger_end + 600 * kNs)
+      fail_now("Reset message did not follow the trigger of " + tag_text(old_last) + " directly");
+    for (int s = 0; s < 4; ++s) {
+      Time sent = last.sectors[s].sent_start;
+      if (sent == kNever || sent < *reset_end + 1 * kUs)
+        fail_now("sub-event of " + tag_text(old_last) + " on link " + std::to_string(s) +
+                 (sent == kNever ? " never sent" : " sent before 1 us after the Reset"));
+      else
+        log(now_, "link %d: sub-event of %s started %.3f us after the Reset's check byte", s,
+            tag_text(old_last).c_str(), double(sent - *reset_end) / double(kUs));
+    }
+  }
+  if (!held_subevents_.empty()) fail_now(std::to_string(held_subevents_.size()) + " sub-events never released");
+  check_ring_empty("after the old sequence was rejected");
+  std::vector<uint32_t> between = read_counts("after the old sequence");
+  compare(before, between, true, "tags " + tag_text(old_first) + " to " + tag_text(old_last));
+
+  // Trigger the new sequence, all accepted, each sub-event leaving 1 us after its trigger
+  next_tag_ = new_first;
+  accept_percent_ = 100;
+  log(now_, "new sequence %s to %s, all accepted", tag_text(new_first).c_str(), tag_text(new_first + 2).c_str());
+  schedule(plans_from(std::vector<CaseEvent>(events.begin() + 3, events.end()), 3), now_ + 2 * kUs, period_);
+  wait_decisions(10 * kUs);
+  wait_readout(now_ + readout_limit_);
+
+  // Check the decisions and answers of both sequences sector by sector
+  static const char* const status_names[] = {"OK", "INCOMPLETE", "MISSING", "OVERFLOW"};
+  std::vector<uint32_t> tags;
+  for (uint32_t i = 0; i < 3; ++i) tags.push_back(old_first + i);
+  for (uint32_t i = 0; i < 3; ++i) tags.push_back(new_first + i);
+  for (uint32_t tag : tags) {
+    const TagRecord& record = scoreboard.tag(tag);
+    bool old_tag = tag - old_first < 3;
+    if (record.decisions.empty()) {
+      fail_now("tag " + tag_text(tag) + " got no decision");
+      continue;
+    }
+    const Decision& decision = record.decisions.front();
+    log(now_, "tag %s: flags %02x, sectors bad %x, late %x, %u segments", tag_text(tag).c_str(), decision.flags,
+        decision.sector_bad, decision.sector_late, decision.segments);
+    for (int s = 0; s < 4; ++s) {
+      const ResultRecord* result = scoreboard.result_of(tag, s);
+      std::string status = result ? status_names[result->status & 3] : "no result record";
+      std::string where = "tag " + tag_text(tag) + ": sector " + std::to_string(s);
+      if ((decision.sector_bad >> s) & 1) fail_now(where + " marked bad (" + status + ")");
+      if ((decision.sector_late >> s) & 1) fail_now(where + " reported late");
+    }
+    Answer wanted = old_tag ? Answer::Reject : Answer::Accept;
+    if (record.answer != wanted)
+      fail_now("tag " + tag_text(tag) + " not " + (old_tag ? "rejected" : "accepted") + " by the central trigger");
+  }
+
+  // Check every raw record of the new sequence at the host
+  for (uint32_t i = 0; i < 3; ++i) {
+    uint32_t tag = new_first + i;
+    const TagRecord& record = scoreboard.tag(tag);
+    if (record.readouts.empty()) {
+      fail_now("tag " + tag_text(tag) + " accepted but not read out");
+      continue;
+    }
+    for (int s = 0; s < 4; ++s)
+      if (raw_length(record.readouts.front(), s) == 0)
+        fail_now("tag " + tag_text(tag) + " read out without the raw record of sector " + std::to_string(s));
+  }
+
+  // Compare the counters, the pending counts and BUSY
+  std::vector<uint32_t> after = read_counts("after the new sequence");
+  compare(between, after, false, "tags " + tag_text(new_first) + " to " + tag_text(new_first + 2));
+  std::vector<RegisterOp> ops;
+  for (uint32_t s = 0; s < 4; ++s) ops.push_back({false, kSramPending + 4 * s, 0});
+  RegisterReply pending = transact(*clients_[0], ops);
+  if (!pending.received || pending.results.size() != 4) {
+    fail_now("PENDING not read");
+  } else {
+    for (int s = 0; s < 4; ++s)
+      if (pending.results[s].error || pending.results[s].data != 0)
+        fail_now("PENDING[" + std::to_string(s) + "] reads " + std::to_string(pending.results[s].data) +
+                 (pending.results[s].error ? " with a bus error" : "") + " after the new sequence was read out");
+  }
+  for (auto& [when, level] : busy_changes_)
+    if (*reset_end != kNever && when >= *reset_end && level) {
+      fail_now("BUSY asserted " + std::to_string(double(when - *reset_end) / double(kUs)) +
+               " us after the Reset message");
+      break;
+    }
   check_ring_empty("after the new sequence was read out");
 }
 
