@@ -560,7 +560,8 @@ follows the specification sections "Sub-event framing", "Structure check" and
   one is checked as before, because sub-events of old tags can still arrive
   after the message. The first header whose tag is not one above starts the
   new sequence. It is not flagged and closes the restart, as does a header
-  taken with no previous tag known. The message arrives as a toggle
+  taken with no previous tag known. A restart that reaches the framer in the
+  cycle of a header counts for that header. The message arrives as a toggle
   (``sequence_toggle``) through a bit synchronizer. In the top-level testbench
   the receivers open the restart 131 to 138 ns after the Reset's check byte
   has reached the fast-control pins, and header 1 reaches the check 234 ns

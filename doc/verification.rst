@@ -1623,8 +1623,10 @@ flipped bit e of lane 1, and with D1.0 in that lane the flipped group
 (``0111110100``) and the last bit of the word before it form a comma. The lane
 then relocked, as it must, and the receiver realigned. The corrupted lane now
 always carries D0.0, which no neighbour can turn into a comma at either
-disparity. The default seed and all six others pass since. The fast-control testbench passed at
-seeds 7, 1234 and 99991.
+disparity. The default seed and all six others passed then. The fast-control testbench passed at
+seeds 7, 1234 and 99991. At 4630fae seed 5 fails again, in the misplaced-comma plant of
+lane 0, where no single flip formed a misplaced comma and an END lacked its expected flag. The
+cause was not looked into, and the other five seeds pass.
 
 The runs gave:
 

@@ -555,6 +555,108 @@ module tb_link_rx;
       fail($sformatf("%s: realign count moved by %0d, expected 1", what, realign_count - realigns_before));
   endtask
 
+  function automatic subevent_status_t tag_order_only();
+    subevent_status_t flags;
+    flags = '0;
+    flags.tag_order = 1'b1;
+    return flags;
+  endfunction
+
+  // Framer events, read between clock edges, where they hold the values of the next edge
+  function automatic logic framer_takes_start();
+    return dut.receiver.framer_on && dut.receiver.frame_valid && dut.receiver.frame_start;
+  endfunction
+
+  function automatic logic framer_takes_header1();
+    return dut.receiver.framer_on && dut.receiver.frame_valid && !dut.receiver.frame_control &&
+           dut.receiver.frame.name() == "FRAME_HEADER1";
+  endfunction
+
+  // Record how many cycles after K27.7 the framer takes header 1, by the K27.7 cycle modulo 10,
+  // since the last alignment. Words arrive every 2.5 cycles and lane pairs share a decoder port
+  // in alternate cycles, so the gap repeats with that period. A residue seen with two gaps is
+  // marked unusable.
+  longint framer_cycle = 0;
+  longint start_cycle = -1;
+  int     header_gap [10] = '{default: 0};
+
+  always @(posedge link_clk) framer_cycle++;
+
+  always @(negedge link_clk) begin
+    if (!dut.receiver.framer_on) begin
+      header_gap = '{default: 0};
+      start_cycle = -1;
+    end else if (framer_takes_start()) begin
+      start_cycle = framer_cycle;
+    end else if (start_cycle >= 0 && framer_takes_header1()) begin
+      if (header_gap[start_cycle % 10] == 0) header_gap[start_cycle % 10] = int'(framer_cycle - start_cycle);
+      else if (header_gap[start_cycle % 10] != int'(framer_cycle - start_cycle)) header_gap[start_cycle % 10] = -1;
+      start_cycle = -1;
+    end
+  end
+
+  // Send a Reset message and time the restart pulse in the link domain
+  int restart_latency = -1;
+
+  task automatic send_reset_message();
+    int waited;
+    @(negedge link_clk);
+    sequence_toggle <= !sequence_toggle;
+    waited = 0;
+    do begin
+      @(negedge link_clk);
+      waited++;
+    end while (!dut.sequence_restart && waited < 20);
+    if (!dut.sequence_restart) begin
+      fail("no sequence_restart within 20 cycles of a toggle");
+    end else begin
+      if (restart_latency >= 0 && waited != restart_latency)
+        fail($sformatf("sequence_restart %0d cycles after a toggle, %0d before", waited, restart_latency));
+      restart_latency = waited;
+      @(negedge link_clk);
+      if (dut.sequence_restart) fail("sequence_restart high for more than one cycle");
+    end
+  endtask
+
+  // Send a Reset message timed to reach the framer in the cycle that takes header 1 of the
+  // next sub-event, and tell whether it did so with no restart open before. Where the gap
+  // is not known yet, toggle at K27.7, because the pulse then arrives ahead of header 1:
+  // two words are never taken in consecutive cycles.
+  task automatic reset_with_header1(input logic [23:0] tag, output int gap, output int toggle_after, output logic hit);
+    int waited;
+    int expected_gap;
+    gap = -1;
+    toggle_after = 0;
+    hit = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge link_clk);
+      waited++;
+    end while (!framer_takes_start() && waited < 5000);
+    if (!framer_takes_start()) begin
+      fail($sformatf("K27.7 of tag %h never reached the framer", tag));
+      return;
+    end
+    if (restart_latency < 0) begin
+      fail("restart pulse latency not measured, so the toggle cannot be timed");
+      return;
+    end
+    expected_gap = header_gap[framer_cycle % 10];
+    if (expected_gap > 0 && expected_gap >= restart_latency) toggle_after = expected_gap - restart_latency;
+
+    for (int step = 0; step < 20; step++) begin
+      if (step == toggle_after) sequence_toggle <= !sequence_toggle;
+      @(negedge link_clk);
+      if (framer_takes_header1() && dut.receiver.frame_word[23:0] == tag) begin
+        gap = step + 1;
+        hit = dut.sequence_restart && !dut.receiver.restart_pending;
+        if (step < toggle_after) fail($sformatf("header 1 of tag %h taken %0d cycles after K27.7, before the toggle", tag, gap));
+        return;
+      end
+    end
+    fail($sformatf("header 1 of tag %h not taken within 20 cycles of its K27.7", tag));
+  endtask
+
   initial begin
     string path;
     int cycles;
@@ -565,6 +667,12 @@ module tb_link_rx;
     int raw_before;
     int misplaced_before;
     int flips;
+    int restart_flagged;
+    int header_gap_taken;
+    int toggle_after;
+    logic restart_hit;
+    logic [23:0] tag;
+    logic [23:0] old_tag;
 
     if (!$value$plusargs("table=%s", path)) $fatal(1, "no +table= given");
     read_table(path);
@@ -856,6 +964,117 @@ module tb_link_rx;
     queue_subevent(30, 30, 1'b1, 1'b0, no_flags(), next_tag++);
     wait_drained(20000);
     $display("real losses checked");
+
+    // Reset message: old tags still follow, and the first jump after it starts the new sequence
+    structure_before = structure_error_count;
+    restart_flagged = 0;
+    test_case = "Reset message, late old sub-event: ";
+    tag = next_tag;
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
+    wait_drained(20000);
+    send_reset_message();
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 2);
+    old_tag = tag + 2;
+    tag = tag + 24'h000100;
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
+    queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 3);
+    restart_flagged++;
+    wait_drained(20000);
+    $display("Reset message, late old sub-event checked: pulse %0d cycles after the toggle, old tag %h, new tag %h, skip to %h",
+             restart_latency, old_tag, tag, 24'(tag + 3));
+    tag = tag + 3;
+
+    // Reset message followed at once by the new sequence
+    test_case = "Reset message, new sequence: ";
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 2);
+    wait_drained(20000);
+    send_reset_message();
+    tag = tag + 24'h000200;
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 2);
+    restart_flagged++;
+    wait_drained(20000);
+    $display("Reset message, new sequence checked: new tag %h, skip to %h", tag, 24'(tag + 2));
+    tag = tag + 2;
+
+    // Two Reset messages before the first new sub-event
+    test_case = "two Reset messages: ";
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
+    wait_drained(20000);
+    send_reset_message();
+    wait_link(300);
+    send_reset_message();
+    tag = tag + 24'h000300;
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 2);
+    restart_flagged++;
+    wait_drained(20000);
+    $display("two Reset messages 300 cycles apart checked: new tag %h, skip to %h", tag, 24'(tag + 2));
+    tag = tag + 2;
+
+    // Corrupt the trigger type of header 1 and keep the tag, so that the sub-event follows
+    // the previous tag and leaves the restart open. D0.0 with bit e flipped is a group of the
+    // other disparity, which the decoder reports at once.
+    test_case = "Reset message, corrupt header 1: ";
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
+    wait_drained(20000);
+    send_reset_message();
+    tag = tag + 2;
+    send_queue.push_back({1'b1, 3'b0, {4{K27_7}}});
+    send_queue.push_back({4'b0, 16'd6, 8'h01, 8'h02});
+    send_queue.push_back({1'b0, 4'd4, 2'd3, 1'b1, 4'b0, 8'h00, tag});
+    for (int i = 0; i < 6; i++) send_queue.push_back({4'b0, 4'd2, 8'(i), 10'd0, 10'(i)});
+    send_queue.push_back({4'b0, tag[15:0], 16'd6});
+    send_queue.push_back({1'b1, 3'b0, {4{K29_7}}});
+    expect_queue.push_back({2'b01, HF_HEADER, 32'd0});
+    flags = '0; flags.code_error = 1'b1;
+    expect_queue.push_back({2'b00, HF_END, flags, 8'h00, 16'd0});
+    restart_flagged++;
+    old_tag = tag;
+    tag = tag + 24'h000400;
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 2);
+    restart_flagged++;
+    wait_drained(20000);
+    $display("Reset message, corrupt header 1 checked: corrupt tag %h, next tag %h, skip to %h",
+             old_tag, tag, 24'(tag + 2));
+    tag = tag + 2;
+
+    // Reset message in the cycle that takes header 1 of the first new sub-event. An attempt
+    // that misses is early, which leaves the same outcome, so up to four are made.
+    test_case = "Reset message with header 1: ";
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
+    wait_drained(20000);
+    tag = tag + 1;
+    restart_hit = 1'b0;
+    for (int attempt = 1; attempt <= 4 && !restart_hit; attempt++) begin
+      tag = tag + 24'h000500;
+      queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
+      reset_with_header1(tag, header_gap_taken, toggle_after, restart_hit);
+      wait_drained(20000);
+      $display("Reset message with header 1, attempt %0d: toggle %0d cycles after K27.7, header 1 taken %0d cycles after K27.7, %s, new tag %h",
+               attempt, toggle_after, header_gap_taken, restart_hit ? "pulse in the same cycle" : "pulse not in that cycle", tag);
+    end
+    if (!restart_hit) fail("sequence_restart never reached the framer in the cycle that takes header 1");
+    queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 2);
+    restart_flagged++;
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 3);
+    wait_drained(20000);
+    $display("Reset message with header 1 checked: skip to %h", 24'(tag + 2));
+    next_tag = tag + 4;
+
+    // Count the flagged sub-events of the section
+    test_case = "Reset message: ";
+    wait_link(20);
+    if (structure_error_count != 16'(structure_before + restart_flagged))
+      fail($sformatf("structure_error_count rose by %0d, expected %0d", 16'(structure_error_count - structure_before),
+                     restart_flagged));
+    $display("Reset message cases checked, structure errors %0d for %0d flagged sub-events",
+             16'(structure_error_count - structure_before), restart_flagged);
+    test_case = "";
 
     // Lane alone: lock after reset on a comma of negative disparity
     single_rst <= 1'b0;

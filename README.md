@@ -321,3 +321,8 @@ Weaknesses found and left in place:
     because the framer lines that they change were rewritten when the
     marker error was kept apart from the header errors (cbb3159); the
     target reports them as not planted and fails.
+23. The link receiver's unit testbench (`make link-rx-test`) runs at
+    Verilator's default seed in CI and passes there and at seeds 1, 2, 3,
+    7, 42, 1234, 2024 and 99991. At seed 5 it fails in the misplaced-comma
+    plant of lane 0, where no single flip formed a misplaced comma and an
+    END lacked its expected flag. The cause was not looked into.

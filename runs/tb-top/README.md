@@ -1,5 +1,57 @@
 # Top-level testbench runs
 
+## An old sub-event after the Reset message
+
+`fc_reset_late_subevent` was added from the specification's rules for the
+Reset message, the structure check and the SRAM buffer. It triggers
+0xF9DA8C to 0xF9DA8E with 20-hit sectors (`one_track.evt`), sends a Reset
+message right behind the trigger of 0xF9DA8E, holds that tag's sub-events
+until 1 us after the Reset's check byte (measured 1.004 to 1.025 us), rejects
+all three, and then triggers and accepts 0x79DD0C to 0x79DD0E. It compares
+16 counters over each sequence, the six decisions, the readout, `PENDING`,
+BUSY and the ring.
+
+| RTL | `fc_reset_late_subevent` | The four earlier Reset runs |
+|---|---|---|
+| 74a729d (release 1.2 with documents) | FAIL | PASS |
+| 491383b (link receivers mended) | FAIL, `UNKNOWN` only | PASS |
+| 8f2bde9 (SRAM buffer mended too) | PASS (12 s) | PASS (14 to 22 s) |
+
+On 74a729d each receiver cleared its previous tag when the Reset arrived,
+left the late 0xF9DA8E unchecked, and compared 0x79DD0C with 0xF9DA8F:
+
+```
+error: UNKNOWN went from 0 to 1 over tags 16374412 (0xf9da8c) to 16374414 (0xf9da8e), expected a rise of 0
+error: tag 7986444 (0x79dd0c): sector 0 marked bad (INCOMPLETE)
+error: link 0 STRUCTURE_ERROR_COUNT went from 0 to 1 over tags 7986444 (0x79dd0c) to 7986446 (0x79dd0e), expected a rise of 0
+error: tag 7986444: decision flags 01 bad f late 0 segments 4, model 01 0 0 4
+```
+
+The sectors of 0xF9DA8E were not bad and `TAG_ORDER_COUNT` stayed at 0. A
+Reset now keeps the previous tag and holds a restart open until the first
+header that is not one above it. On 491383b the sectors and the structure
+counts were clean, and only `UNKNOWN` still rose:
+
+```
+[   479.953 us] counters after the old sequence: ... STORED 3, READ_OUT 0, REJECTED 3, EXPIRED 0, FORCED 0, TRUNCATED 0, LATE 0, UNKNOWN 1, TIMEOUTS 0
+fc_reset_late_subevent: FAIL UNKNOWN went from 0 to 1 over tags 16374412 (0xf9da8c) to 16374414 (0xf9da8e), expected a rise of 0
+```
+
+The reject of 0xF9DA8E came after the Reset. Its event was marked old, which
+also reads as passed over, so the reject was written to the event but not
+taken off the queue, and it came back at the end of the ring as an unknown
+decision. It is now taken off whenever its tag equals the event's. With a
+new event already in the ring it could have passed over that event.
+
+### Not checked
+
+* No run sends a new sequence that goes on from the old tag, which keeps
+  the restart open, nor a late old sub-event that is itself out of order.
+* No run sends the first new sub-event so early that its header 1 reaches
+  the check before the Reset is known; the specification gives that margin.
+* No run sends an old event's decision after the first decision of the new
+  sequence, which frees that event without readout.
+
 ## The Reset message and the link receivers' tag-order check
 
 Two runs were added from the specification's rules for the Reset message and
