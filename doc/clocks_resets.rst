@@ -386,9 +386,9 @@ The check also requires every bridge payload to arrive within one receiving
 period of the earliest arrival of its toggle (bridge settling).
 
 The figures below come from run 21 of the full place-and-route record, at
-commit 56c28b9, on seeds 1 to 4. Release 1.2 (run 32) passes the same check
-on all four seeds, with worst slacks of 6.086 ns on the Gray pointer bits,
-2.252 ns on the bridge payloads and 7.451 ns on the LUT RAM data, but its
+commit 56c28b9, on seeds 1 to 4. Release 1.3 (run 33) passes the same check
+on all four seeds, with worst slacks of 6.174 ns on the Gray pointer bits,
+2.688 ns on the bridge payloads and 7.661 ns on the LUT RAM data, but its
 per-path figures were not listed. The worst figure of each crossing below is the largest routed delay plus setup
 of any of its bits on any of the four seeds. The check was run again on the
 routed files of run 21 with ``--list 100000``, which lists every bounded

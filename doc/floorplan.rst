@@ -80,14 +80,14 @@ the rest of the card's 85.7%.
 Committed placement
 -------------------
 
-The placement of release 1.2 (run 32 of the full place-and-route record,
+The placement of release 1.3 (run 33 of the full place-and-route record,
 seed 4) puts each sector in its own quarter: sectors 0 and 1 on the left
 with their links, and sectors 2 and 3 likewise on the right. The stack and
 MAC sit under the PHY pins in the upper middle, the event builder and
 fast-control receiver right of the die centre between sectors 2 and 3, and
 the SRAM buffer in the lower middle between the two lower sectors.
 
-.. image:: ../runs/full-pnr/placement-run32.png
+.. image:: ../runs/full-pnr/placement-run33.png
 
 The picture shows sectors 0 to 3 in red, orange, green and blue (link
 receiver pale, pattern unit full, fitter between), the event builder and
@@ -97,16 +97,19 @@ in brown and the I/O cells in dark grey.
 =============  =========  ==========  =========  =========
 Clock (MHz)    Seed 1     Seed 2      Seed 3     Seed 4
 =============  =========  ==========  =========  =========
-pattern, 90    96.5       94.1        80.1       94.5
-fast control   115.9      126.9       121.6      121.5
-links, worst   98.1       108.0       90.6       109.8
-system, 125    137.1      132.6       137.3      136.1
-PHY receive    195.1      190.2       175.8      187.5
+pattern, 90    92.0       96.6        94.4       100.0
+fast control   123.5      109.7       123.1      124.5
+links, worst   105.6      102.0       106.5      106.4
+system, 125    123.0      139.0       123.2      128.7
+PHY receive    187.2      180.1       161.7      171.2
 =============  =========  ==========  =========  =========
 
-Seeds 2 and 4 routed in about 670 s, seed 3 in 1,235 s and seed 1 in
-2,334 s. Seeds 1 and 3 miss on paths that start at a reset synchronizer
-placed away from the unit that it resets (event builder, link 2).
+Seeds 1 to 3 routed in 759 to 930 s and seed 4 in 2,247 s. Seeds 1 and 3
+miss the system clock on a path of the Ethernet transmit builder, from its
+word slot through the load enable into the reset input of a read pointer.
+The worst pattern and link paths still start at a reset synchronizer
+placed away from the unit that it resets (event builder, link 2), but they
+pass on every seed.
 
 Without a floorplan the static placer keeps each sector chain together but
 not on its link's side: in seed 1 of run 24, sector 1 sat on the right and

@@ -245,3 +245,25 @@ The seven new lines are all hit: `rtl/link/link_rx_fifo.sv` (3 lines) and
 stays at 95.1%. The 46th file is `link_rx_fifo.sv`, which first holds a
 line coverage point now. The table of missed lines above belongs to
 ffc2c2a and was not read again.
+
+## Release 1.3 run
+
+`make coverage` ran as part of the release run of commit 4630fae, in a clean
+clone. All 46 runs of `TB_TOP_CI` and `TB_TOP_LONG` passed, among them the
+new `fc_reset_late_subevent`. The target took 1,263 s with the build, and
+the longest runs were `expiry_12ms` (794 s) and `accept_10ms` (646 s).
+
+```
+Total coverage (4808/5320) 90.00%
+coverage_report: total line coverage 94.1% (4551 of 4834 lines in 46 files)
+coverage_report: PASS at least 90%
+coverage: runs failed: none
+coverage: runs without coverage: none
+coverage: PASS
+```
+
+The new lines are all hit. In `rtl/link/link_rx.sv` (95.2%, 418 of 439
+lines) the header that starts a new sequence was taken 184 times and
+`tag_order` was set 3 times, and the line of the SRAM buffer's decision pop
+in `rtl/sram/sram_core.sv` (94.0%) is hit. The table of missed lines above
+belongs to ffc2c2a and was not read again.

@@ -1274,3 +1274,67 @@ seed (94.5 MHz, 4.9%) and on seeds 1 and 3. The bitstream of seed 4 packs
 its check.
 
 ![Placement, run 32, seed 4](placement-run32.png)
+
+## Run 33: release 1.3
+
+Run 33 is the `full-pnr` target of `make release` on a clean clone of
+4630fae. Its RTL changes two places against run 32. Each link receiver gets
+one register that holds a Reset message open until a header starts the new
+tag sequence, and the SRAM buffer's decision pop takes one more term. The
+flow is that of run 32, with seed 4 committed. The netlist has 51,299 LUT4
+(63 more than run 32), 6,346 carry cells, 733 LUT RAM cells, 47,157
+flip-flops, 161 EBRs and 124 multipliers, and placement filled 72,159 logic
+cells (86.3%). The target took 3,106 s.
+
+| Clock | Required | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| pattern_clk | 90.0 MHz | 92.0 MHz | 96.6 MHz | 94.4 MHz | 100.0 MHz |
+| fc_clk_pll | 100.0 MHz | 123.5 MHz | 109.7 MHz | 123.1 MHz | 124.5 MHz |
+| link_clk_div[0] | 100.0 MHz | 148.3 MHz | 129.7 MHz | 125.4 MHz | 121.6 MHz |
+| link_clk_div[1] | 100.0 MHz | 143.7 MHz | 140.8 MHz | 146.7 MHz | 132.8 MHz |
+| link_clk_div[2] | 100.0 MHz | 105.6 MHz | 102.0 MHz | 106.5 MHz | 106.4 MHz |
+| link_clk_div[3] | 100.0 MHz | 136.1 MHz | 131.9 MHz | 133.9 MHz | 121.8 MHz |
+| phy_rx_clk | 125.0 MHz | 187.2 MHz | 180.1 MHz | 161.7 MHz | 171.2 MHz |
+| system_clk | 125.0 MHz | 123.0 MHz (fail) | 139.0 MHz | 123.2 MHz (fail) | 128.7 MHz |
+| Router1 time | | 930 s | 759 s | 825 s | 2,247 s |
+
+Seeds 4 and 2 meet every clock, and the routed-delay and hold check passes
+on all four seeds (hold worst slack 0.317 to 0.359 ns). The check counts
+279 Gray pointer bits and 165 synchronized bits, where run 32 counted 277
+and 167. The check classes a crossing by the names of its source registers,
+so two endpoints now have a source named as a Gray pointer and get the
+shorter limit. Which two was not looked into. Seed 4's lines:
+
+```
+check_routed_delays: Gray pointer bit: 279 endpoints, worst slack 6.174 ns, 0 over their limit
+check_routed_delays: bridge payload: 554 endpoints, worst slack 2.788 ns, 0 over their limit
+check_routed_delays: LUT RAM FIFO data: 84 endpoints, worst slack 7.661 ns, 0 over their limit
+check_routed_delays: bridge settling: 14 payloads, worst margin 3.765 ns, 0 late
+check_routed_delays: hold: 118302 register inputs, worst slack 0.317 ns, 0 violations
+check_release_timing: committed seed 4 meets the criterion; other seeds meeting it: 2
+check_release_timing: goal of 5% on every clock of the committed seed not met; goal of three seeds of four not met (2 of 4)
+```
+
+The release criterion is met. The goals are missed on the system clock of
+the committed seed (128.7 MHz, 2.9%) and on seeds 1 and 3, which miss the
+system clock by 1.6% and 1.4%. On every seed the system clock's worst path is now in
+the Ethernet transmit builder, from `slot` through the next-word readiness,
+the load enable `fill` and the enable logic of the staged word into the
+reset input of `store_pointer` or `body_pointer`. It has nine LUT levels
+and 2.3 ns of logic, with 5.5 to 5.8 ns of routing:
+
+```
+8.13 ns (5.83 routing) u_stack.builder.slot -> u_stack.builder.store_pointer/LSR   system, seed 1
+8.12 ns (5.81 routing) u_stack.builder.slot -> u_stack.builder.store_pointer/LSR   system, seed 3
+7.77 ns (5.47 routing) u_stack.builder.slot -> u_stack.builder.body_pointer/LSR    system, seed 4
+```
+
+The stack was not changed. Its out-of-context run reaches about 181 MHz
+(`runs/eth-stack-ooc/`), so the full card's placement adds the routing. The
+pattern clock and links 0, 2 and 3 still have their worst paths at reset
+synchronizers away from their units, as in runs 28 to 32, but all pass. The
+bitstream of seed 4 packs (`ecppack --compress`, 1,754,940 bytes), and the
+flash image with it passes its check. No ECO or patch script exists for
+this layout or an earlier one.
+
+![Placement, run 33, seed 4](placement-run33.png)
