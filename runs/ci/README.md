@@ -200,3 +200,21 @@ PASS eth-mac-planted (174 s, processor 683 s)
 PASS pattern-sim (161 s, processor 104 s)
 PASS release-xcheck (146 s, processor 85 s)
 ```
+
+## Run 11: release 1.3 with its new top-level run and unit-test section
+
+`.ci/run` on a clean clone of e969485, whose RTL is that of release 1.3 and
+whose testbenches add the Reset section of the link receiver's unit
+testbench, passed 58 of 58 targets in 5 min 36 s. `HOME` was an empty
+folder. The top-level testbench now runs 23 of its 46 runs in CI. Nothing
+else ran on the machine. The longest targets:
+
+```
+PASS mutation (288 s, processor 1830 s)
+PASS tb-top-1 (242 s, processor 241 s)
+PASS top-pack (183 s, processor 180 s)
+PASS eth-mac-planted (155 s, processor 589 s)
+PASS pattern-sim (140 s, processor 91 s)
+PASS tb-top-2 (125 s, processor 124 s)
+58 passed, 0 failed
+```
