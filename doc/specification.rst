@@ -3299,7 +3299,7 @@ Target                 CI   Runs
                             off, on the flash model, Icarus, Yosys read_slang, then a
                             copy with a planted width mismatch, which must fail
 ``flash-test``         yes  ``tb_flash_updater`` in Icarus against the pin model at two
-                            board delays, then at 66 ns, and nine planted faults from
+                            board delays, then at 66 ns, and 11 planted faults from
                             ``tb/unit/flash/planted.tsv``, each of which must fail it
 ``flash-image-test``   yes  Packs two empty LFE5U-85F bitstreams from
                             ``tests/cases/flash/empty_85f.config``, assembles and checks
@@ -3318,7 +3318,9 @@ Its busy times are shortened to 2 us for a program and 20 us for a 64-KB
 erase. It reports a clock period under 20 ns, chip select high for under
 50 ns and HOLD# not high while selected.
 
-``tb_flash_updater`` first tries a program and an erase before the
+``tb_flash_updater`` first reads ``COMMAND``, ``ADDRESS``, ``STATUS``,
+``IDENTIFICATION`` and ``RELOAD`` after the reset, and each must read its
+reset value of zero. It then tries a program and an erase before the
 identification is known, which must be refused without a chip select. It
 then reads the identification and the status, erases a sector, programs a
 page and reads it back, programs it again to show that only bits are
@@ -3330,8 +3332,9 @@ refused. The testbench then programs the last page below the golden region
 and erases the sectors next to the protected ones, writes commands and page
 words while busy, and runs a write-protected flash and a flash stuck busy. A
 system reset in the middle of a page program must raise chip select at once,
-a status read in the first cycle after the reset must answer with zero, and
-the next program must be refused until the identification has been read
+a status read in the first cycle after the reset must answer with zero, the
+five registers must read zero again although ``COMMAND`` read 4 and
+``ADDRESS`` 0x050000 before the reset, and the next program must be refused until the identification has been read
 again, and then work. A reset must also cancel a pending reload. Last come a
 reload with a wrong key and the reload itself, which pulled PROGRAMN low 301
 cycles after the answer with ``RELOAD_DELAY_CYCLES`` at 300.
@@ -3339,7 +3342,8 @@ cycles after the answer with ``RELOAD_DELAY_CYCLES`` at 300.
 The planted faults are the protection removed, the jump sector left open, a
 reload at once, the write enable latch not checked, chip select high for two
 cycles, dq0 sampled instead of dq1, HOLD# driven low, a 62.5 MHz SPI
-clock, and the size check removed.
+clock, the size check removed, and ``COMMAND`` or ``ADDRESS`` set to all
+ones by the reset.
 
 ``make flash-ooc`` (seed 1) placed the updater at 165.3 MHz against
 125 MHz, in 485 LUT4, 53 carry cells, 433 flip-flops and one DP16KD for the

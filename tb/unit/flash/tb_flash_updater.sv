@@ -79,6 +79,33 @@ module tb_flash_updater;
     access(1'b0, word, '0, value);
   endtask
 
+  // Control registers, each 0 after a reset
+  localparam int CONTROLS = 5;
+
+  function automatic string control_name(input int word);
+    case (word)
+      0:       return "COMMAND";
+      1:       return "ADDRESS";
+      2:       return "STATUS";
+      3:       return "IDENTIFICATION";
+      default: return "RELOAD";
+    endcase
+  endfunction
+
+  task automatic check_reset_values(input string when);
+    logic [31:0] value;
+    int wrong;
+    wrong = 0;
+    for (int word = 0; word < CONTROLS; word++) begin
+      read_word(word, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("%s reads %h %s, reset value 0", control_name(word), value, when));
+        wrong++;
+      end
+    end
+    if (wrong == 0) $display("  control registers at their reset values %s", when);
+  endtask
+
   // Run one command and wait until it ends
   task automatic run_command(input int code, input logic [23:0] address, output logic [31:0] status);
     int polls;
@@ -188,6 +215,9 @@ module tb_flash_updater;
     if (flash_cs_n_o !== 1'b1 || flash_clk_o !== 1'b0 || reload_n_o !== 1'b1 || flash_dq_oe !== 4'b1101 ||
         flash_dq_o[3:2] !== 2'b11)
       fail("pins not idle after reset");
+
+    $display("test reset_values");
+    check_reset_values("after the first reset");
 
     $display("test size_unknown");
     refused_size(4, 24'h010000);
@@ -299,6 +329,13 @@ module tb_flash_updater;
     fill_buffer(pattern_a);
     write_word(1, 24'h050000);
     write_word(0, 4);
+
+    // Show the command and address that the reset must clear
+    read_word(0, value);
+    if (value !== 32'd4) fail($sformatf("COMMAND reads %h with a program running", value));
+    read_word(1, value);
+    if (value !== 32'h050000) fail($sformatf("ADDRESS reads %h with a program running", value));
+
     wait (dut.link_state == dut.LINK_SHIFT && dut.opcode == 8'h02 && dut.byte_index == 10'd100);
     @(posedge clk);
     rst <= 1'b1;
@@ -313,6 +350,7 @@ module tb_flash_updater;
     @(posedge clk);
     if (!reg_done) fail("no answer to a read in the first cycle after the reset");
     else if (reg_read_data !== 32'h0) fail($sformatf("status %h in the first cycle after the reset", reg_read_data));
+    check_reset_values("after a reset during a program");
     do begin run_command(2, 24'h0, status); end while (status[8]);
     refused_size(4, 24'h060000);
     run_command(1, 24'h0, status);

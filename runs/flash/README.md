@@ -43,6 +43,35 @@ of that version, which is the one in the tree. `make flash-test` passes on
 it, with both board delays, the 66 ns case failing as it must, and nine of
 nine planted faults caught.
 
+## Reset values of the updater's registers
+
+A reset of `COMMAND` to all ones (`command <= '1;` in place of `'0`) passed
+every CI target at 8d2698c, because every test wrote `ADDRESS` and `COMMAND`
+before it read them. The wrong value changes no transfer, only what
+`COMMAND` reads until the first command is accepted. `tb_flash_updater` now
+reads `COMMAND`, `ADDRESS`, `STATUS`, `IDENTIFICATION` and `RELOAD` after
+the first reset and again after the reset in the middle of a program, when
+`COMMAND` had read 4 and `ADDRESS` 0x050000. Each must read zero, the reset
+value of the interface specification. Two planted rows set `COMMAND` and
+`ADDRESS` to all ones at reset.
+
+| Testbench | `command_reset_ones` | `address_reset_ones` | Planted rows caught |
+|---|---|---|---|
+| 8d2698c | missed | missed | 9 of 9 |
+| with the reset-value reads | caught | caught | 11 of 11 |
+
+```
+plant: command_reset_ones: caught (FAIL 100000: COMMAND reads 00000007 after the first reset, reset value 0)
+plant: address_reset_ones: caught (FAIL 124000: ADDRESS reads 00ffffff after the first reset, reset value 0)
+plant: 11 caught, 0 missed
+flash-test: PASS
+```
+
+Each row fails twice, after the first reset and after the reset during the
+program. `make flash-test flash-lint` took 48 s. The RTL was not changed.
+Registers that no register reads (`command_page`, `polls` and the transfer
+fields) have no reset, and no test looks at them.
+
 ## Flash image of the card
 
 `make flash-image` assembled `build/regs/flash/image/card_flash.bin` from the
