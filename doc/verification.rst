@@ -586,7 +586,8 @@ Run them with:
        ``mac_rx_errors``, ``link_marker_error``, ``link_clock_stop_status``,
        ``link_clock_stop_record``, ``fc_reset_sequence``,
        ``fc_reset_skipped_tag``, ``fc_reset_tag_order``,
-       ``fc_reset_tag_order_silent``, ``fc_reset_late_subevent``
+       ``fc_reset_tag_order_silent``, ``fc_reset_late_subevent``,
+       ``register_map``
    * - ``make tb-top-1``, ``tb-top-2``, ``tb-top-3``
      - The CI subset in three parts that CI runs side by side, part n
        taking every third test from the n-th on. The parts share one build,

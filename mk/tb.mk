@@ -20,17 +20,17 @@ TB_LOOP_PLANTED := coder:+plant=1 loop_link:+plant=2 loop_fc:+plant=3 \
   $(foreach fault,crc gap preamble sequence arp echo ip_checksum udp_checksum fragment loss bit rejected missing \
     duplicate,loop_eth:+plant_eth=$(fault))
 
-# Card tests: the CI subset and the rest. mdio and mac_rx_errors take about 25 s each, and the
-# link_ and fc_reset_ tests at the end of the list 11 to 22 s; register_map (50 s), fc_reset_readout
-# (45 s) and sram_late_records (85 s) stay out of CI.
+# Card tests: the CI subset and the rest. mdio, mac_rx_errors and register_map take about 25 s
+# each, and the link_ and fc_reset_ tests 11 to 22 s; fc_reset_readout (45 s) and
+# sram_late_records (85 s) stay out of CI.
 TB_TOP_CI := basic short_frames code_errors malformed r1_pattern_reset r2_link_reset r6_tag_burst \
   readout_half_accepted arp icmp_echo bad_crc r7_r18_registers r3_register_errors mdio mac_rx_errors \
   link_marker_error link_clock_stop_status link_clock_stop_record fc_reset_sequence fc_reset_skipped_tag \
-  fc_reset_tag_order fc_reset_tag_order_silent fc_reset_late_subevent
+  fc_reset_tag_order fc_reset_tag_order_silent fc_reset_late_subevent register_map
 TB_TOP_LONG := burst600 stalls drift r4_link_clock_stop r11_fc_phase fc_reset system_reset \
   rejected_freed r14_r23_burst_backlog r15_late_sector r20_link_alignment jumbo_readout flash_update \
   reset_system_access reset_phy_rx_access reset_link_access reset_pattern_access \
-  reset_fc_access register_map sram_late_records fc_reset_readout:+max_sim_us=20000 \
+  reset_fc_access sram_late_records fc_reset_readout:+max_sim_us=20000 \
   accept_10ms:+max_sim_us=20000 expiry_12ms:+max_sim_us=20000
 
 # Planted faults in the card tests' expectations and in the SRAM board delays, each of which must fail

@@ -52,7 +52,7 @@ target's line gives its wall time and processor time. `make list-tests`
 lists the targets in that order: lint of every unit and of the whole card,
 the model tests and table checks, the unit testbenches of every unit with
 their planted faults, the bit-exact pattern and fitter benches, the
-top-level testbench (23 of its 46 runs, in three parts side by side), the
+top-level testbench (24 of its 46 runs, in three parts side by side), the
 loopback benches of its pin models, the planted-fault table (33 rows, judged
 six at a time), the constraint check and its self-test on bad cases, the
 I/O-ring place and route, the timing budget and document checks, the stream
@@ -158,7 +158,7 @@ gives the commit that it ran on.
 | Accepted events read out bit for bit, rejected events freed, accept at 10 ms, expiry at 12 ms | raw records and segments compared with the links and the model | `make tb-top-full` (`readout_half_accepted`, `rejected_freed`, `accept_10ms`, `expiry_12ms`) |
 | Readout after a fast-control reset bounded | every event accepted after the reset reaches the host within 1.2 ms of its trigger (270 us at worst), where it waited for the 12 ms expiry before | `fc_reset_readout` in `make tb-top-full` |
 | Readout of 25 kHz of 200-hit events (80 MB/s) | 36.8 kHz and 121.5 MB/s in 9,000-byte datagrams, 35.1 kHz in 1,500-byte datagrams, at the stack's ports | `make eth-stack-test` (test `rate`) |
-| Register access: a write runs at most once, replies match their requests, the session word shows a reset | replay model of 11,822,096 states without error at 4630fae; top-level tests `r7_r18_registers` and `register_map` (every register of the map read, and written where writable) | `runs/murphi/replay.md`, `make tb-top-full` |
+| Register access: a write runs at most once, replies match their requests, the session word shows a reset | replay model of 11,822,096 states without error at 4630fae; top-level tests `r7_r18_registers` and `register_map` (every register of the map read, and written where writable) | `runs/murphi/replay.md`, `make ci` (both tests) |
 | A K27.7 word with one corrupt lane, a stopped link clock and a Reset before a new tag sequence lose or hold no data, and no sub-event or decision around a Reset is flagged or counted in error | `link_marker_error`, `link_clock_stop_status`, `link_clock_stop_record`, `fc_reset_sequence`, `fc_reset_skipped_tag`, `fc_reset_tag_order`, `fc_reset_tag_order_silent` and `fc_reset_late_subevent` pass at 4630fae. The first five failed on release 1.0, `fc_reset_tag_order`, `fc_reset_tag_order_silent` and both `fc_reset` runs, which now expect no flag, on release 1.1, and `fc_reset_late_subevent` on release 1.2 | `runs/tb-top/`, `make tb-top` |
 | MDIO, the MAC's receive errors and the SRAM buffer's late and unknown records tested at the pins | `mdio`, `mac_rx_errors`, `sram_late_records` | `make tb-top-full`, `doc/verification.rst` |
 | A stopped or reset domain never blocks the host | `r3_register_errors` and an access in the first cycle after each domain's reset (`reset_*_access`) | `make tb-top-full` |

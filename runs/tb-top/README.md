@@ -1,5 +1,29 @@
 # Top-level testbench runs
 
+## Register reset values in CI
+
+`register_map` reads every defined register of blocks 0 to 11 at idle and
+compares it with the reset value of its table. It ran only in
+`make tb-top-full`, so a reset of the flash updater's `COMMAND` to all ones
+passed CI. On a copy of 8d2698c with that fault it fails at the Ethernet
+port, and on the unchanged RTL it passes:
+
+```
+[  1142.793 us] error: flash COMMAND reads 00000007, table gives 00000000 under mask ffffffff
+-- register_map: FAIL, expected PASS (26 s)
+```
+
+| RTL | `register_map` |
+|---|---|
+| 8d2698c with `command <= '1;` at reset | FAIL (26 s) |
+| 8d2698c | PASS (25 s) |
+
+`register_map` is now the 24th run of the CI subset, in the third part
+(`make tb-top-3`, eight runs, 2 min 48 s alone). Its planted expectation
+(`+plant_top=register`) stays in `make tb-top-planted`, outside CI. Run
+alone on 8d2698c, it failed as it must (`card SCRATCH reads 00000000, table
+gives 00000001`).
+
 ## An old sub-event after the Reset message
 
 `fc_reset_late_subevent` was added from the specification's rules for the
