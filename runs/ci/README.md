@@ -218,3 +218,27 @@ PASS pattern-sim (140 s, processor 91 s)
 PASS tb-top-2 (125 s, processor 124 s)
 58 passed, 0 failed
 ```
+
+## Run 12: register reset values in the unit and top-level tests
+
+`.ci/run` on a clean clone of 6ba214e, whose RTL is that of release 1.3,
+passed 58 of 58 targets in 6 min 42 s with an empty `HOME`. The top-level
+testbench now runs 24 of its 46 runs in CI (`register_map` added to
+`tb-top-3`), and `flash-test` judges 11 planted rows. Nothing else ran on
+the machine, which had been started about 13 minutes before. Every long target
+took 10 to 25% longer than in run 11, `tb-top-3` 161 s. The longest
+targets:
+
+```
+PASS mutation (332 s, processor 2207 s)
+PASS tb-top-1 (292 s, processor 298 s)
+PASS top-pack (241 s, processor 225 s)
+PASS eth-mac-planted (199 s, processor 792 s)
+PASS pattern-sim (190 s, processor 121 s)
+PASS release-xcheck (164 s, processor 97 s)
+PASS tb-top-3 (161 s, processor 157 s)
+58 passed, 0 failed
+```
+
+The cause of the slower targets was not looked into. `tb-top-1` and
+`mutation` did not change and also took 17 to 21% longer.
