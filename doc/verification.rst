@@ -564,6 +564,30 @@ its sections "Fast-control reset" and "Block 7, SRAM buffer".
        old one and ``READ_OUT`` by 3 over the new one. Every ``PENDING`` 0,
        BUSY never asserted after the Reset, and the ring empty after each
        sequence.
+   * - ``fc_reset_late_skip``
+     - ``one_track.evt``. Tags 0x66E8B6 to 0x66E8B8 10 µs apart, all
+       rejected, and the crate of sector 1 sends nothing for 0x66E8B7. A
+       Reset message follows the trigger of 0x66E8B8 directly, and the
+       sub-events of 0x66E8B8 leave 1 µs after the Reset's check byte. Then
+       tags 0xE6E99B to 0xE6E99D, all accepted, each sub-event leaving 1 µs
+       after its trigger.
+     - Sector 1 MISSING for 0x66E8B7 and INCOMPLETE for 0x66E8B8, flagged
+       for the skip, and no other sector of the six tags bad or late. The
+       ``STRUCTURE_ERROR_COUNT`` of link 1 rises by 1 over the old sequence
+       and by 0 over the new one, the other counters as in
+       ``fc_reset_late_subevent``. The run logs when each receiver opens its
+       restart after the Reset's check byte, and when header 1 of 0xE6E99B
+       reaches its tag check.
+   * - ``fc_reset_continued_skip``
+     - ``one_track.evt``. Tags 0x3B7A15 to 0x3B7A17, all rejected, until the
+       ring is empty. Then a Reset message and tags 0x3B7A18 to 0x3B7A1B,
+       which go on from the old tag, all accepted. The crate of sector 2
+       sends nothing for 0x3B7A19.
+     - Sector 2 MISSING for 0x3B7A19 and INCOMPLETE for 0x3B7A1A, flagged
+       for the skip, and no other sector bad or late. The
+       ``STRUCTURE_ERROR_COUNT`` of link 2 rises by 1 over the new sequence,
+       and every other counter as in ``fc_reset_late_skip``, with
+       ``STORED`` and ``READ_OUT`` rising by 4 over the new sequence.
 
 Run them with:
 
@@ -587,7 +611,7 @@ Run them with:
        ``link_clock_stop_record``, ``fc_reset_sequence``,
        ``fc_reset_skipped_tag``, ``fc_reset_tag_order``,
        ``fc_reset_tag_order_silent``, ``fc_reset_late_subevent``,
-       ``register_map``
+       ``register_map``, ``fc_reset_late_skip``, ``fc_reset_continued_skip``
    * - ``make tb-top-1``, ``tb-top-2``, ``tb-top-3``
      - The CI subset in three parts that CI runs side by side, part n
        taking every third test from the n-th on. The parts share one build,
@@ -668,9 +692,10 @@ Plusargs
      - Longest wait for the readout of every accepted event
    * - ``+link=``
      - per test
-     - Link that a test disturbs: 1 in ``link_marker_error`` and
-       ``fc_reset_tag_order_silent``, 0 in ``link_clock_stop_status``, 2 in
-       ``link_clock_stop_record`` and 3 in ``fc_reset_skipped_tag``
+     - Link that a test disturbs: 1 in ``link_marker_error``,
+       ``fc_reset_tag_order_silent`` and ``fc_reset_late_skip``, 0 in
+       ``link_clock_stop_status``, 2 in ``link_clock_stop_record`` and
+       ``fc_reset_continued_skip``, and 3 in ``fc_reset_skipped_tag``
 
 Loopback tests
 ~~~~~~~~~~~~~~

@@ -26,7 +26,8 @@ TB_LOOP_PLANTED := coder:+plant=1 loop_link:+plant=2 loop_fc:+plant=3 \
 TB_TOP_CI := basic short_frames code_errors malformed r1_pattern_reset r2_link_reset r6_tag_burst \
   readout_half_accepted arp icmp_echo bad_crc r7_r18_registers r3_register_errors mdio mac_rx_errors \
   link_marker_error link_clock_stop_status link_clock_stop_record fc_reset_sequence fc_reset_skipped_tag \
-  fc_reset_tag_order fc_reset_tag_order_silent fc_reset_late_subevent register_map
+  fc_reset_tag_order fc_reset_tag_order_silent fc_reset_late_subevent register_map fc_reset_late_skip \
+  fc_reset_continued_skip
 TB_TOP_LONG := burst600 stalls drift r4_link_clock_stop r11_fc_phase fc_reset system_reset \
   rejected_freed r14_r23_burst_backlog r15_late_sector r20_link_alignment jumbo_readout flash_update \
   reset_system_access reset_phy_rx_access reset_link_access reset_pattern_access \

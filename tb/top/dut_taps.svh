@@ -15,3 +15,4 @@
 `define TAP_SYSTEM_RESET   card_top.u_core.system_rst
 `define TAP_STACK_QUIET    card_top.u_core.u_stack.quiet
 `define TAP_MDIO_OE        card_top.mdio_oe
+`define TAP_LINK(n)        card_top.u_core.g_sector[n].u_link

@@ -64,6 +64,9 @@ class Harness {
   bool run(const std::string& test);
   void segment_word(uint32_t word) { scoreboard.segment_word(word); }
   Time now() const { return now_; }
+  // Link receiver taps: the restart pulse, and header 1 at the tag check
+  void sequence_restart(int link) { restart_pulses_[link].push_back(now_); }
+  void header_check(int link) { header_checks_[link].push_back(now_); }
 
   Scoreboard scoreboard;
 
@@ -131,6 +134,22 @@ class Harness {
   void test_fc_reset_sequence(bool skip_last);
   void test_fc_reset_tag_order(bool silent);
   void test_fc_reset_late_subevent();
+  void test_fc_reset_skip(bool late);
+
+  // Counters of the Reset message runs
+  struct Counter {
+    std::string name;
+    uint32_t address;
+    uint32_t old_rise;
+    uint32_t new_rise;
+  };
+  std::vector<Counter> sequence_counters(const std::array<uint32_t, 4>& structure_old,
+                                         const std::array<uint32_t, 4>& structure_new, uint32_t old_count,
+                                         uint32_t new_count);
+  std::vector<uint32_t> read_counter_list(const std::vector<Counter>& counters, const char* when);
+  void compare_counter_list(const std::vector<Counter>& counters, const std::vector<uint32_t>& from,
+                        const std::vector<uint32_t>& to, bool old_sequence, const std::string& span);
+  void check_after_sequence(Time reset_end);
 
   Card& card_;
   Options options_;
@@ -179,6 +198,8 @@ class Harness {
   // Tags whose sub-events wait in held_subevents_ until release_subevents
   std::set<uint32_t> held_tags_;
   std::vector<Subevent> held_subevents_;
+  std::array<std::vector<Time>, 4> restart_pulses_;
+  std::array<std::vector<Time>, 4> header_checks_;
   // Link windows in which a sector's results may be anything: restart time to the first result seen OK
   std::array<Time, 4> realign_from_{kNever, kNever, kNever, kNever};
   std::array<Time, 4> realigned_at_{kNever, kNever, kNever, kNever};

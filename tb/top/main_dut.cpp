@@ -70,6 +70,14 @@ void tb_segment_word(uint32_t word) {
   if (harness) harness->segment_word(word);
 }
 
+void tb_sequence_restart(int link) {
+  if (harness) harness->sequence_restart(link);
+}
+
+void tb_header_check(int link) {
+  if (harness) harness->header_check(link);
+}
+
 int main(int argc, char** argv) {
   auto context = std::make_unique<VerilatedContext>();
   context->commandArgs(argc, argv);

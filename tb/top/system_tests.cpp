@@ -386,7 +386,8 @@ bool Harness::run_system(const std::string& test, Time) {
       "bad_crc", "jumbo_readout", "flash_update", "rates", "register_map", "mdio", "mac_rx_errors",
       "sram_late_records", "fc_reset_readout", "link_marker_error", "link_clock_stop_status",
       "link_clock_stop_record", "fc_reset_sequence", "fc_reset_skipped_tag", "fc_reset_tag_order",
-      "fc_reset_tag_order_silent", "fc_reset_late_subevent"};
+      "fc_reset_tag_order_silent", "fc_reset_late_subevent", "fc_reset_late_skip",
+      "fc_reset_continued_skip"};
   if (!names.count(test)) return false;
   int count = int(options_.number("events", 12));
   Time period = Time(options_.number("period_us", 20) * kUs);
@@ -1426,6 +1427,8 @@ void Harness::run_function(const std::string& test) {
   else if (test == "fc_reset_tag_order") test_fc_reset_tag_order(false);
   else if (test == "fc_reset_tag_order_silent") test_fc_reset_tag_order(true);
   else if (test == "fc_reset_late_subevent") test_fc_reset_late_subevent();
+  else if (test == "fc_reset_late_skip") test_fc_reset_skip(true);
+  else if (test == "fc_reset_continued_skip") test_fc_reset_skip(false);
   else fail_now("no branch for test " + test);
 }
 
@@ -2402,6 +2405,89 @@ void Harness::test_fc_reset_tag_order(bool silent) {
   check_ring_empty("after the new sequence was read out");
 }
 
+// Counters of a Reset message run with their rises over the old and the new sequence, where old
+// events are all rejected and new ones all accepted
+
+std::vector<Harness::Counter> Harness::sequence_counters(const std::array<uint32_t, 4>& structure_old,
+                                                         const std::array<uint32_t, 4>& structure_new,
+                                                         uint32_t old_count, uint32_t new_count) {
+  std::vector<Counter> counters;
+  for (int link = 0; link < 4; ++link)
+    counters.push_back({"link " + std::to_string(link) + " STRUCTURE_ERROR_COUNT",
+                        link_register(link, kLinkStructureErrors), structure_old[link], structure_new[link]});
+  counters.push_back({"TAG_ORDER_COUNT", kFcTagOrder, 0, 0});
+  counters.push_back({"LATE_RESULT_COUNT", kFcLateResults, 0, 0});
+  counters.push_back({"UNKNOWN_RESULT_COUNT", kFcUnknownResults, 0, 0});
+  counters.push_back({"STORED", kSramStored, old_count, new_count});
+  counters.push_back({"READ_OUT", kSramReadOut, 0, new_count});
+  counters.push_back({"REJECTED", kSramRejected, old_count, 0});
+  counters.push_back({"EXPIRED", kSramExpired, 0, 0});
+  counters.push_back({"FORCED", kSramForced, 0, 0});
+  counters.push_back({"TRUNCATED", kSramTruncated, 0, 0});
+  counters.push_back({"LATE", kSramLate, 0, 0});
+  counters.push_back({"UNKNOWN", kSramUnknown, 0, 0});
+  counters.push_back({"TIMEOUTS", kSramTimeouts, 0, 0});
+  return counters;
+}
+
+// Read every counter in one request
+
+std::vector<uint32_t> Harness::read_counter_list(const std::vector<Counter>& counters, const char* when) {
+  std::vector<RegisterOp> ops;
+  for (const Counter& counter : counters) ops.push_back({false, counter.address, 0});
+  RegisterReply reply = transact(*clients_[0], ops);
+  std::vector<uint32_t> counts;
+  bool errors = false;
+  for (auto& result : reply.results) errors = errors || result.error;
+  if (!reply.received || reply.results.size() != counters.size() || errors) {
+    fail_now(std::string("counters not read ") + when);
+    return counts;
+  }
+  std::string text;
+  for (size_t i = 0; i < counters.size(); ++i) {
+    counts.push_back(reply.results[i].data);
+    text += (i ? ", " : "") + counters[i].name + " " + std::to_string(reply.results[i].data);
+  }
+  log(now_, "counters %s: %s", when, text.c_str());
+  return counts;
+}
+
+// Compare two readings against the rises of one sequence
+
+void Harness::compare_counter_list(const std::vector<Counter>& counters, const std::vector<uint32_t>& from,
+                                   const std::vector<uint32_t>& to, bool old_sequence, const std::string& span) {
+  if (from.size() != counters.size() || to.size() != counters.size()) return;
+  for (size_t i = 0; i < counters.size(); ++i) {
+    uint32_t rise = old_sequence ? counters[i].old_rise : counters[i].new_rise;
+    if (to[i] - from[i] != rise)
+      fail_now(counters[i].name + " went from " + std::to_string(from[i]) + " to " + std::to_string(to[i]) +
+               " over " + span + ", expected a rise of " + std::to_string(rise));
+  }
+}
+
+// Check the pending counts, BUSY since the Reset message and the ring after a new sequence
+
+void Harness::check_after_sequence(Time reset_end) {
+  std::vector<RegisterOp> ops;
+  for (uint32_t s = 0; s < 4; ++s) ops.push_back({false, kSramPending + 4 * s, 0});
+  RegisterReply pending = transact(*clients_[0], ops);
+  if (!pending.received || pending.results.size() != 4) {
+    fail_now("PENDING not read");
+  } else {
+    for (int s = 0; s < 4; ++s)
+      if (pending.results[s].error || pending.results[s].data != 0)
+        fail_now("PENDING[" + std::to_string(s) + "] reads " + std::to_string(pending.results[s].data) +
+                 (pending.results[s].error ? " with a bus error" : "") + " after the new sequence was read out");
+  }
+  for (auto& [when, level] : busy_changes_)
+    if (reset_end != kNever && when >= reset_end && level) {
+      fail_now("BUSY asserted " + std::to_string(double(when - reset_end) / double(kUs)) +
+               " us after the Reset message");
+      break;
+    }
+  check_ring_empty("after the new sequence was read out");
+}
+
 // Sub-events of the last old tag reaching the links after a Reset message
 
 void Harness::test_fc_reset_late_subevent() {
@@ -2412,61 +2498,10 @@ void Harness::test_fc_reset_late_subevent() {
   uint32_t new_first = 0x79DD0C;
 
   // List the counters that the Reset must leave alone, with their rise over each sequence
-  struct Counter {
-    std::string name;
-    uint32_t address;
-    uint32_t old_rise;
-    uint32_t new_rise;
-  };
-  std::vector<Counter> counters;
-  for (int link = 0; link < 4; ++link)
-    counters.push_back({"link " + std::to_string(link) + " STRUCTURE_ERROR_COUNT",
-                        link_register(link, kLinkStructureErrors), 0, 0});
-  counters.push_back({"TAG_ORDER_COUNT", kFcTagOrder, 0, 0});
-  counters.push_back({"LATE_RESULT_COUNT", kFcLateResults, 0, 0});
-  counters.push_back({"UNKNOWN_RESULT_COUNT", kFcUnknownResults, 0, 0});
-  counters.push_back({"STORED", kSramStored, 3, 3});
-  counters.push_back({"READ_OUT", kSramReadOut, 0, 3});
-  counters.push_back({"REJECTED", kSramRejected, 3, 0});
-  counters.push_back({"EXPIRED", kSramExpired, 0, 0});
-  counters.push_back({"FORCED", kSramForced, 0, 0});
-  counters.push_back({"TRUNCATED", kSramTruncated, 0, 0});
-  counters.push_back({"LATE", kSramLate, 0, 0});
-  counters.push_back({"UNKNOWN", kSramUnknown, 0, 0});
-  counters.push_back({"TIMEOUTS", kSramTimeouts, 0, 0});
-
-  // Read every counter in one request
-  auto read_counts = [&](const char* when) {
-    std::vector<RegisterOp> ops;
-    for (const Counter& counter : counters) ops.push_back({false, counter.address, 0});
-    RegisterReply reply = transact(*clients_[0], ops);
-    std::vector<uint32_t> counts;
-    bool errors = false;
-    for (auto& result : reply.results) errors = errors || result.error;
-    if (!reply.received || reply.results.size() != counters.size() || errors) {
-      fail_now(std::string("counters not read ") + when);
-      return counts;
-    }
-    std::string text;
-    for (size_t i = 0; i < counters.size(); ++i) {
-      counts.push_back(reply.results[i].data);
-      text += (i ? ", " : "") + counters[i].name + " " + std::to_string(reply.results[i].data);
-    }
-    log(now_, "counters %s: %s", when, text.c_str());
-    return counts;
-  };
-
-  // Compare two readings against the rises of one sequence
+  std::vector<Counter> counters = sequence_counters({}, {}, 3, 3);
+  auto read_counts = [&](const char* when) { return read_counter_list(counters, when); };
   auto compare = [&](const std::vector<uint32_t>& from, const std::vector<uint32_t>& to, bool old_sequence,
-                     const std::string& span) {
-    if (from.size() != counters.size() || to.size() != counters.size()) return;
-    for (size_t i = 0; i < counters.size(); ++i) {
-      uint32_t rise = old_sequence ? counters[i].old_rise : counters[i].new_rise;
-      if (to[i] - from[i] != rise)
-        fail_now(counters[i].name + " went from " + std::to_string(from[i]) + " to " + std::to_string(to[i]) +
-                 " over " + span + ", expected a rise of " + std::to_string(rise));
-    }
-  };
+                     const std::string& span) { compare_counter_list(counters, from, to, old_sequence, span); };
   std::vector<uint32_t> before = read_counts("before the old sequence");
 
   // Hold the sub-events of the last old tag until 1 us after the Reset's check byte
@@ -2567,24 +2602,212 @@ void Harness::test_fc_reset_late_subevent() {
   // Compare the counters, the pending counts and BUSY
   std::vector<uint32_t> after = read_counts("after the new sequence");
   compare(between, after, false, "tags " + tag_text(new_first) + " to " + tag_text(new_first + 2));
-  std::vector<RegisterOp> ops;
-  for (uint32_t s = 0; s < 4; ++s) ops.push_back({false, kSramPending + 4 * s, 0});
-  RegisterReply pending = transact(*clients_[0], ops);
-  if (!pending.received || pending.results.size() != 4) {
-    fail_now("PENDING not read");
-  } else {
-    for (int s = 0; s < 4; ++s)
-      if (pending.results[s].error || pending.results[s].data != 0)
-        fail_now("PENDING[" + std::to_string(s) + "] reads " + std::to_string(pending.results[s].data) +
-                 (pending.results[s].error ? " with a bus error" : "") + " after the new sequence was read out");
-  }
-  for (auto& [when, level] : busy_changes_)
-    if (*reset_end != kNever && when >= *reset_end && level) {
-      fail_now("BUSY asserted " + std::to_string(double(when - *reset_end) / double(kUs)) +
-               " us after the Reset message");
-      break;
+  check_after_sequence(*reset_end);
+}
+
+// A crate that skips a tag, with the next old tag after a Reset message or in a new sequence that
+// goes on from the old tag
+
+void Harness::test_fc_reset_skip(bool late) {
+  auto events = load_cases("tests/cases/one_track.evt");
+  if (events.size() < 6) throw std::runtime_error("one_track.evt holds fewer than six events");
+  int skipping = link_option(options_, late ? 1 : 2);
+  uint32_t old_first = late ? 0x66E8B6 : 0x3B7A15;
+  uint32_t old_last = old_first + 2;
+  uint32_t new_first = late ? 0xE6E99B : old_last + 1;
+  uint32_t new_count = late ? 3 : 4;
+  uint32_t skipped = late ? old_first + 1 : new_first + 1;
+  uint32_t flagged = skipped + 1;
+  Time old_period = late ? 10 * kUs : period_;
+
+  // List the counters with their rise over each sequence
+  std::array<uint32_t, 4> structure_old{};
+  std::array<uint32_t, 4> structure_new{};
+  (late ? structure_old : structure_new)[skipping] = 1;
+  std::vector<Counter> counters = sequence_counters(structure_old, structure_new, 3, new_count);
+  auto read_counts = [&](const char* when) { return read_counter_list(counters, when); };
+  auto compare = [&](const std::vector<uint32_t>& from, const std::vector<uint32_t>& to, bool old_sequence,
+                     const std::string& span) { compare_counter_list(counters, from, to, old_sequence, span); };
+  std::vector<uint32_t> before = read_counts("before the old sequence");
+
+  // Expect the sub-event after the skip flagged with its hits intact, and note the Reset's check byte
+  auto reset_end = std::make_shared<Time>(kNever);
+  fc_->on_sent = [this, previous = fc_->on_sent, reset_end, late, old_last, flagged,
+                  skipping](const FcMessage& message) {
+    previous(message);
+    if (message.command == kTrigger && message.tag == flagged) {
+      SectorPlan& sector = scoreboard.tag(flagged).sectors[skipping];
+      if (sector.expect == Expect::Exact) sector.expect = Expect::BadExact;
     }
-  check_ring_empty("after the new sequence was read out");
+    if (message.command != kFcReset || *reset_end != kNever) return;
+    *reset_end = message.end;
+    if (!late) return;
+    release_subevents(old_last, message.end + 1 * kUs);
+    log(now_, "Reset message ended %.3f us after the trigger of %s, its sub-events leave 1 us from now",
+        double(message.end - scoreboard.tag(old_last).trigger_end) / double(kUs), tag_text(old_last).c_str());
+  };
+
+  // Trigger the old sequence, all rejected
+  next_tag_ = old_first;
+  for (uint32_t i = 0; i < 3; ++i) answer_override_[old_first + i] = false;
+  auto old_plans = plans_from(events, 3);
+  if (late) {
+    old_plans[1].event.present[skipping] = false;
+    held_tags_.insert(old_last);
+    log(now_, "crate of sector %d sends nothing for tag %s", skipping, tag_text(skipped).c_str());
+  }
+  Time start = now_ + 2 * kUs;
+  log(now_, "old sequence %s to %s, %.0f us apart, all rejected%s", tag_text(old_first).c_str(),
+      tag_text(old_last).c_str(), double(old_period) / double(kUs),
+      late ? ", Reset message behind the last trigger" : "");
+  schedule(old_plans, start, old_period);
+  Time reset_sent = kNever;
+  if (late) {
+    FcMessage reset;
+    reset.command = kFcReset;
+    reset.not_before = start + 2 * old_period;
+    fc_->send(reset);
+  }
+  wait_decisions(10 * kUs);
+
+  // Send the Reset message once every old sub-event has gone out
+  if (!late) {
+    check_ring_empty("after the old sequence was rejected");
+    FcMessage reset;
+    reset.command = kFcReset;
+    reset.not_before = now_;
+    reset_sent = now_;
+    fc_->send(reset);
+    run_until([&] { return *reset_end != kNever; }, now_ + 10 * kUs);
+    log(now_, "Reset message sent");
+  }
+
+  // Check that the stimulus came out as planned
+  const TagRecord& last = scoreboard.tag(old_last);
+  if (*reset_end == kNever) fail_now("Reset message never left the fast-control driver");
+  if (late && *reset_end != kNever) {
+    if (last.trigger_end == kNever || *reset_end > last.trigger_end + 600 * kNs)
+      fail_now("Reset message did not follow the trigger of " + tag_text(old_last) + " directly");
+    for (int s = 0; s < 4; ++s) {
+      Time sent = last.sectors[s].sent_start;
+      if (sent == kNever || sent < *reset_end + 1 * kUs)
+        fail_now("sub-event of " + tag_text(old_last) + " on link " + std::to_string(s) +
+                 (sent == kNever ? " never sent" : " sent before 1 us after the Reset"));
+      else
+        log(now_, "link %d: sub-event of %s started %.3f us after the Reset's check byte", s,
+            tag_text(old_last).c_str(), double(sent - *reset_end) / double(kUs));
+    }
+  }
+  for (uint32_t i = 0; i < 3 && !late; ++i)
+    for (int s = 0; s < 4; ++s) {
+      Time sent = scoreboard.tag(old_first + i).sectors[s].sent_end;
+      if (sent == kNever || sent >= reset_sent)
+        fail_now("sub-event of " + tag_text(old_first + i) + " on link " + std::to_string(s) +
+                 (sent == kNever ? " never sent" : " still going out at the Reset"));
+    }
+  if (!held_subevents_.empty()) fail_now(std::to_string(held_subevents_.size()) + " sub-events never released");
+  if (late) check_ring_empty("after the old sequence was rejected");
+  std::vector<uint32_t> between = read_counts("after the old sequence");
+  compare(before, between, true, "tags " + tag_text(old_first) + " to " + tag_text(old_last));
+
+  // Trigger the new sequence, all accepted, each sub-event leaving 1 us after its trigger
+  next_tag_ = new_first;
+  accept_percent_ = 100;
+  auto new_plans = plans_from(std::vector<CaseEvent>(events.begin() + 3, events.end()), new_count);
+  if (!late) {
+    new_plans[1].event.present[skipping] = false;
+    log(now_, "crate of sector %d sends nothing for tag %s", skipping, tag_text(skipped).c_str());
+  }
+  log(now_, "new sequence %s to %s, all accepted", tag_text(new_first).c_str(),
+      tag_text(new_first + new_count - 1).c_str());
+  schedule(new_plans, now_ + 2 * kUs, period_);
+  wait_decisions(10 * kUs);
+  wait_readout(now_ + readout_limit_);
+
+  // Check that the crate skipped its tag and the others sent it
+  for (int s = 0; s < 4; ++s) {
+    bool sent = scoreboard.tag(skipped).sectors[s].sent_start != kNever;
+    if (sent == (s == skipping))
+      fail_now("sub-event of " + tag_text(skipped) + " on link " + std::to_string(s) +
+               (sent ? " sent" : " never sent"));
+  }
+
+  // Measure each receiver's restart from the Reset's check byte, and its check of the first new header
+  for (int link = 0; link < 4 && *reset_end != kNever; ++link) {
+    std::vector<Time> opened;
+    for (Time when : restart_pulses_[link])
+      if (when >= *reset_end) opened.push_back(when);
+    if (opened.size() != 1)
+      fail_now("link " + std::to_string(link) + " opened " + std::to_string(opened.size()) +
+               " restarts after the Reset's check byte, expected one");
+    else
+      log(now_, "restart opened %.0f ns after the Reset's check byte on link %d",
+          double(opened.front() - *reset_end) / double(kNs), link);
+    Time sent = scoreboard.tag(new_first).sectors[link].sent_start;
+    auto checked = std::lower_bound(header_checks_[link].begin(), header_checks_[link].end(), sent);
+    if (sent == kNever || checked == header_checks_[link].end() || *checked > sent + 2 * kUs)
+      fail_now("header 1 of " + tag_text(new_first) + " on link " + std::to_string(link) +
+               " never reached the tag check");
+    else
+      log(now_, "header 1 of %s reached the check %.0f ns after its K27.7 started at the pins of link %d",
+          tag_text(new_first).c_str(), double(*checked - sent) / double(kNs), link);
+  }
+
+  // Check the decisions and answers of both sequences sector by sector
+  static const char* const status_names[] = {"OK", "INCOMPLETE", "MISSING", "OVERFLOW"};
+  std::vector<uint32_t> tags;
+  for (uint32_t i = 0; i < 3; ++i) tags.push_back(old_first + i);
+  for (uint32_t i = 0; i < new_count; ++i) tags.push_back((new_first + i) & kTagMask);
+  for (uint32_t tag : tags) {
+    const TagRecord& record = scoreboard.tag(tag);
+    bool old_tag = tag - old_first < 3;
+    if (record.decisions.empty()) {
+      fail_now("tag " + tag_text(tag) + " got no decision");
+      continue;
+    }
+    const Decision& decision = record.decisions.front();
+    log(now_, "tag %s: flags %02x, sectors bad %x, late %x, %u segments", tag_text(tag).c_str(), decision.flags,
+        decision.sector_bad, decision.sector_late, decision.segments);
+    for (int s = 0; s < 4; ++s) {
+      bool bad = (decision.sector_bad >> s) & 1;
+      const ResultRecord* result = scoreboard.result_of(tag, s);
+      std::string status = !bad ? "good" : result ? status_names[result->status & 3] : "no result record";
+      std::string where = "tag " + tag_text(tag) + ": sector " + std::to_string(s);
+      if ((decision.sector_late >> s) & 1) fail_now(where + " reported late");
+      else if (s == skipping && tag == skipped && (!bad || !result || result->status != 2))
+        fail_now(where + " sent nothing and reported " + status + ", expected MISSING");
+      else if (s == skipping && tag == flagged && (!bad || !result || result->status != 1))
+        fail_now(where + " follows the skip of " + tag_text(skipped) + " and reported " + status +
+                 ", expected INCOMPLETE for its tag order");
+      else if (bad && (s != skipping || (tag != skipped && tag != flagged)))
+        fail_now(where + " marked bad (" + status + ")");
+    }
+    Answer wanted = old_tag ? Answer::Reject : Answer::Accept;
+    if (record.answer != wanted)
+      fail_now("tag " + tag_text(tag) + " not " + (old_tag ? "rejected" : "accepted") + " by the central trigger");
+  }
+
+  // Check every raw record of the new sequence at the host
+  for (uint32_t i = 0; i < new_count; ++i) {
+    uint32_t tag = (new_first + i) & kTagMask;
+    const TagRecord& record = scoreboard.tag(tag);
+    if (record.readouts.empty()) {
+      fail_now("tag " + tag_text(tag) + " accepted but not read out");
+      continue;
+    }
+    for (int s = 0; s < 4; ++s) {
+      bool expected = tag != skipped || s != skipping;
+      if ((raw_length(record.readouts.front(), s) != 0) != expected)
+        fail_now("tag " + tag_text(tag) + " read out " + (expected ? "without" : "with") +
+                 " the raw record of sector " + std::to_string(s));
+    }
+  }
+
+  // Compare the counters, the pending counts and BUSY
+  std::vector<uint32_t> after = read_counts("after the new sequence");
+  compare(between, after, false,
+          "tags " + tag_text(new_first) + " to " + tag_text((new_first + new_count - 1) & kTagMask));
+  check_after_sequence(*reset_end);
 }
 
 }  // namespace tb

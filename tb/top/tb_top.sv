@@ -32,6 +32,8 @@ module tb_top (
 
   import "DPI-C" function void tb_segment_word(input int unsigned word);
   import "DPI-C" function void tb_sram_cycle(input bit write, input bit read);
+  import "DPI-C" function void tb_sequence_restart(input int link);
+  import "DPI-C" function void tb_header_check(input int link);
 
   // One delay for every SRAM output of the card, so that the SRAM sees the phases of the shell
   localparam real SRAM_PAD_DELAY = 4.0;
@@ -143,6 +145,17 @@ module tb_top (
   // Report every word that leaves the event builder
   always @(posedge `TAP_SEGMENT_CLOCK)
     if (`TAP_SEGMENT_VALID && `TAP_SEGMENT_READY) tb_segment_word(`TAP_SEGMENT_DATA);
+
+  // Report each link receiver's restart pulse, and each header 1 as it reaches the tag check.
+  // The framer state is matched by its value (FRAME_HEADER1), because its enum is local to link_rx.
+  for (genvar link = 0; link < 4; link++) begin : g_link_taps
+    always @(posedge `TAP_LINK(link).sequence_restart) tb_sequence_restart(link);
+
+    always @(posedge `TAP_LINK(link).link_clk)
+      if (`TAP_LINK(link).receiver.framer_on && `TAP_LINK(link).receiver.frame_valid &&
+          `TAP_LINK(link).receiver.frame == 3'd2)
+        tb_header_check(link);
+  end
 
   // Hold a PLL's lock low to reset its domains alone
   always @(pll_unlock[0])
