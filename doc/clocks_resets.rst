@@ -346,10 +346,11 @@ Fast-control Reset message and reload
 The Reset message (K28.6) on the fast-control link resets no domain. The
 fast-control receiver forgets the previous trigger tag, so the next trigger
 is not counted in ``TAG_ORDER_COUNT``, and tags already queued keep their
-decisions. Each link receiver takes the first sub-event after the message
-whose tag is not one above the previous one as the start of the new sequence
-and does not check it for tag order, so a sub-event of an old tag that
-arrives after the message is still checked. The message also goes to the
+decisions. The message reaches each link receiver with the last tag
+triggered before it. The receiver checks a sub-event of an old tag that
+arrives after the message as before, and takes the first sub-event with any
+other tag as the start of the new sequence, which it does not check for tag
+order. The message also goes to the
 SRAM buffer with the triggers, accepts and rejects, and the buffer takes
 every later tag as newer than the events that it still holds (interface
 specification, section "Where requests meet on one resource").
@@ -375,15 +376,17 @@ Path                           Limit on the routed delay plus setup
 Gray pointer bit of a FIFO     The shorter period of its two clocks
 Bridge payload (address,       One period of the receiving clock
 write flag, write data, read
-data, error flag)
+data, error flag) and the
+Reset message's tag
 FIFO data read from LUT RAM    One period of the receiving clock
 Between two outputs of one     The time from the launching edge to the next
 PLL                            capturing edge
 Bit and reset synchronizers    None. Each bit passes two flops.
 =============================  ===================================================
 
-The check also requires every bridge payload to arrive within one receiving
-period of the earliest arrival of its toggle (bridge settling).
+The check also requires every bridge payload, and the Reset message's tag,
+to arrive within one receiving period of the earliest arrival of its toggle
+(bridge settling).
 
 The figures below come from run 21 of the full place-and-route record, at
 commit 56c28b9, on seeds 1 to 4. Release 1.3 (run 33) passes the same check
@@ -481,6 +484,15 @@ path. Its summary lines matched the record on all four seeds.
      - ``cdc_bit_sync`` (``g_sector[n].u_link.sequence_crossing``)
      - None
      - Not bounded
+   * - fast control
+     - link n
+     - Last tag triggered before the Reset message, 24 bits
+     - Held word qualified by the toggle above, as a bridge request without
+       an answer (``u_sequence.cdc_payload_tag``, taken into
+       ``g_sector[n].u_link.restart_tag`` on the toggle's edge). Reset
+       messages are at least 0.5 µs apart, so no answer is needed.
+     - 10.0 ns, and bridge settling
+     - Not routed yet
    * - link n, pattern
      - system
      - Link aligned and link down, for the pending count

@@ -459,7 +459,7 @@ Block 0, card
      - image
      - Image identifier, set when the image is built: 0x4854 in bits 31:16,
        the release number in bits 15:8 (major) and 7:0 (minor), so release
-       1.3 reads 0x48540103
+       1.4 reads 0x48540104
    * - 0x004
      - ``SCRATCH``
      - RW

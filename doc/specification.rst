@@ -104,7 +104,8 @@ size_mismatch       The trailer count or the number of hit words
 tag_order           The tag is not one above the previous sub-event's
                     tag. The first sub-event after alignment is not
                     checked, nor, after a Reset message, the first one
-                    whose tag is not one above the previous one.
+                    whose tag is not an old tag (after the previous one
+                    and up to the last tag triggered before the Reset).
 code_error          A symbol is not a valid code group, has the wrong
                     running disparity, or a control symbol other than
                     K29.7 appears inside the sub-event.
@@ -371,6 +372,8 @@ Port                          Dir    Domain     Meaning
 [15:0]                                          aligned, wraps
 ``sequence_toggle``           in     fast       Toggled on each Reset message, never
                                      control    reset
+``sequence_tag[23:0]``        in     fast       Last tag triggered before the latest
+                                     control    Reset message, held until the next one
 ``pattern_clk``               in     pattern    Read clock of the hit FIFO
 ``pattern_rst``               in     pattern    Synchronous reset of the read side
 ``hit_valid``                 out    pattern    Hit FIFO word valid (first-word fall-through)
@@ -383,7 +386,8 @@ Port                          Dir    Domain     Meaning
 Note that ``link_rx`` alone has the FIFO write port (``hit_valid``,
 ``hit_data``, ``hit_ready``, ``hit_abort`` and ``hit_level``) in the link
 domain, and takes the Reset message as a one-cycle pulse
-(``sequence_restart``) in the link domain.
+(``sequence_restart``) with the tag taken on its toggle's edge
+(``restart_tag``) in the link domain.
 
 Lanes
 ^^^^^
@@ -556,19 +560,30 @@ follows the specification sections "Sub-event framing", "Structure check" and
   error after its K27.7 word, because a tag with a flipped bit can pass as
   valid symbols when its disparity error shows later.
 * A Reset message keeps the previous tag and opens a restart of the check.
-  While the restart is open, a sub-event whose tag is one above the previous
-  one is checked as before, because sub-events of old tags can still arrive
-  after the message. The first header whose tag is not one above starts the
-  new sequence. It is not flagged and closes the restart, as does a header
-  taken with no previous tag known. A restart that reaches the framer in the
-  cycle of a header counts for that header. The message arrives as a toggle
-  (``sequence_toggle``) through a bit synchronizer. In the top-level testbench
-  the receivers open the restart 131 to 138 ns after the Reset's check byte
-  has reached the fast-control pins, and header 1 reaches the check 234 ns
-  after its K27.7 word starts at the link pins. A sub-event of the new
-  sequence whose K27.7 starts to arrive after the Reset's check byte is
-  therefore taken as its start with about 90 ns to spare, and one sent after
-  the next trigger message (0.5 µs) has about 0.6 µs.
+  It brings the last tag triggered before it (``sequence_tag``). While the
+  restart is open, a header whose tag is old, that is after the previous tag
+  and no later than that last tag on the circle of 24-bit tags, is checked
+  as before, because sub-events of old tags can still arrive after the
+  message. The first header with any other tag starts the new sequence. It
+  is not flagged and closes the restart, as does a header taken with no
+  previous tag known. No tag is old once the previous tag is the last one
+  triggered, so a new sequence that goes on from the old tag closes the
+  restart at its first header and its next skip is flagged. A late old
+  sub-event that follows a skipped tag is flagged for the skip, as it would
+  be without a Reset, and the first new sub-event is not. A restart that
+  reaches the framer in the cycle of a header counts for that header. The
+  message arrives as a toggle (``sequence_toggle``) through a bit
+  synchronizer. The tag holds still from one Reset message to the next, and
+  each receiver takes it on the toggle's edge and opens the restart one
+  cycle later, once its tag comparisons hold the new tag. In the top-level
+  testbench the receivers open the restart 130 to 140 ns after the Reset's
+  check byte has reached the fast-control pins, and header 1 reaches the
+  check 231 to 266 ns after its K27.7 word starts at the link pins, later
+  on a link with more lane skew (``fc_reset_late_skip``, seeds 1 to 3). A
+  sub-event of the new sequence whose K27.7 starts to arrive after the
+  Reset's check byte is therefore taken as its start with at least 90 ns to
+  spare, and one sent after the next trigger message (0.5 µs) has about
+  0.6 µs.
 * ``size_mismatch`` is set when the hits received or the trailer count differ
   from the header size.
 * Hits past 1,000 are counted but dropped, and set ``oversized``. The END count
@@ -790,7 +805,10 @@ Bit and reset synchronizers
 
 ``cdc_bit_sync #(WIDTH)`` passes each bit through two registers. Use it only
 for levels or for bits that change at most once in two periods of the
-receiving clock; multi-bit values must be Gray coded or qualified.
+receiving clock; multi-bit values must be Gray coded or qualified. The
+tag of a Reset message is qualified in this way: ``fc_sequence`` holds it
+beside the toggle from one message to the next, and each link receiver takes
+it on the synchronized toggle's edge.
 
 ``cdc_reset_sync`` asserts ``rst_out`` as soon as ``rst_in`` is asserted and
 releases it on the second clock edge after ``rst_in`` is released.

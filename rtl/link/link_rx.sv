@@ -19,6 +19,7 @@ module link_rx
   input  logic            rst,
   /* verilator lint_on SYNCASYNCNET */
   input  logic            sequence_restart,
+  input  logic [23:0]     restart_tag,
 
   // Lanes from the I/O shell
   input  logic [3:0][3:0] lane_q,
@@ -231,7 +232,9 @@ module link_rx
   logic        frame_end;
   logic        frame_break;
   logic [1:0]  frame_tag_skip;
+  logic        frame_tag_old;
   logic [23:0] expected_tag;
+  logic [23:0] previous_tag;
 
   always_ff @(posedge clk) begin
     word_valid <= word_pop && !rst;
@@ -247,6 +250,14 @@ module link_rx
     frame_end <= word_end;
     frame_break <= any_k && (word_start || word_comma || word_align);
     frame_tag_skip <= {head_word[23:12] != expected_tag[23:12], head_word[11:0] != expected_tag[11:0]};
+
+    // Mark a tag after the previous one and up to the last one triggered before the Reset
+    // message, on the circle of 24-bit tags. The range is empty when the two are equal.
+    if (previous_tag < restart_tag)
+      frame_tag_old <= head_word[23:0] > previous_tag && head_word[23:0] <= restart_tag;
+    else
+      frame_tag_old <= previous_tag != restart_tag &&
+                       (head_word[23:0] > previous_tag || head_word[23:0] <= restart_tag);
   end
 
   // Count every misplaced comma while aligned. One bit error forms at most one,
@@ -694,15 +705,16 @@ module link_rx
             close = 1'b1;
           end else begin
             raw_push = 1'b1;
-            if (previous_known && frame_tag_skip != 2'b00 && !restart_open)
+            if (previous_known && frame_tag_skip != 2'b00 && (!restart_open || frame_tag_old))
               next_flags.tag_order = 1'b1;
-            if (!previous_known || frame_tag_skip != 2'b00)
+            if (!previous_known || !frame_tag_old)
               sequence_begun = 1'b1;
             if (frame_error || frame_any_k) begin
               next_flags.code_error = 1'b1;
               next_doubt = 1'b1;
             end
             expected_tag <= frame_word[23:0] + 1'b1;
+            previous_tag <= frame_word[23:0];
             previous_known <= !next_doubt;
             if (!dropping && room_for_two) begin
               write_header = 1'b1;
@@ -823,8 +835,8 @@ module link_rx
       // its K27.7, because a corrupt tag can pass as valid symbols when the error shows later
       if (!framer_on || (close && next_doubt)) previous_known <= 1'b0;
 
-      // Keep a Reset message open until the first header that does not follow the previous
-      // tag. Sub-events of old tags can still arrive after it, so the new sequence starts there.
+      // Keep a Reset message open while headers carry old tags, because their sub-events can
+      // still arrive after it. The first header with any other tag starts the new sequence.
       restart_pending <= restart_open && !sequence_begun;
 
       // The pattern side was reset and the FIFO flushed, so drop words until the next header

@@ -28,8 +28,9 @@ module link_rx_fifo #(
   output logic [15:0]     structure_error_count,
   output logic [15:0]     misplaced_comma_count,
 
-  // Toggled by each fast-control Reset message
+  // Toggled by each fast-control Reset message, with the last tag triggered before it
   input  logic            sequence_toggle,
+  input  logic [23:0]     sequence_tag,
 
   input  logic            pattern_clk,
   input  logic            pattern_rst,
@@ -51,22 +52,30 @@ module link_rx_fifo #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Restart the tag-order check on a Reset message
-  logic sequence_sync;
-  logic sequence_seen;
-  logic sequence_restart;
+  logic        sequence_sync;
+  logic        sequence_seen;
+  logic        sequence_edge;
+  logic        sequence_restart;
+  /* verilator lint_off PROCASSINIT */
+  logic [23:0] restart_tag = '0;
+  /* verilator lint_on PROCASSINIT */
 
   cdc_bit_sync #(.WIDTH(1)) sequence_crossing (.clk(link_clk), .d(sequence_toggle), .q(sequence_sync));
 
+  // Take the tag on the toggle's edge, while it holds still, and open the restart a cycle
+  // later, once the receiver's tag comparisons have seen the new tag
   always_ff @(posedge link_clk) begin
     sequence_seen <= sequence_sync;
-    sequence_restart <= sequence_sync != sequence_seen;
+    sequence_edge <= sequence_sync != sequence_seen;
+    if (sequence_sync != sequence_seen) restart_tag <= sequence_tag;
+    sequence_restart <= sequence_edge;
   end
 
   link_rx #(
     .TAP_STEP(TAP_STEP), .POSITIONS(POSITIONS), .SETTLE_CYCLES(SETTLE_CYCLES),
     .WINDOW_CYCLES(WINDOW_CYCLES), .LOCK_TIMEOUT(LOCK_TIMEOUT), .FIFO_DEPTH(2048), .DELAY_UP(DELAY_UP)
   ) receiver (
-    .clk(link_clk), .rst(link_rst), .sequence_restart(sequence_restart),
+    .clk(link_clk), .rst(link_rst), .sequence_restart(sequence_restart), .restart_tag(restart_tag),
     .lane_q(lane_q), .delay_loadn(delay_loadn), .delay_move(delay_move),
     .delay_direction(delay_direction), .delay_cflag(delay_cflag), .delay_taps(delay_taps),
     .hit_valid(write_valid), .hit_data(write_data), .hit_ready(write_ready),

@@ -4,7 +4,7 @@ module card_core
   import card_pkg::*;
   import sys_pkg::*;
 #(
-  parameter logic [31:0] IMAGE_ID = 32'h4854_0103
+  parameter logic [31:0] IMAGE_ID = 32'h4854_0104
 ) (
   // Sector links from the I/O shell
   input  logic [3:0]            link_clk,
@@ -173,9 +173,8 @@ module card_core
   sector_item_t [3:0]    sector_item;
   logic [3:0]            sector_valid;
   logic [3:0]            sector_ready;
-  /* verilator lint_off PROCASSINIT */
-  logic                  sequence_toggle = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  logic                  sequence_toggle;
+  logic [23:0]           sequence_tag;
 
   for (genvar sector = 0; sector < NUM_SECTORS; sector++) begin : g_sector
     logic            hit_valid;
@@ -212,6 +211,7 @@ module card_core
       .aligned(link_aligned[sector]), .realign_count(realign_count),
       .code_error_count(code_error_count), .structure_error_count(structure_error_count),
       .misplaced_comma_count(misplaced_comma_count), .sequence_toggle(sequence_toggle),
+      .sequence_tag(sequence_tag),
       .pattern_clk(pattern_clk), .pattern_rst(sector_rst),
       .hit_valid(hit_valid), .hit_data(hit_data), .hit_ready(hit_ready), .hit_abort(hit_abort)
     );
@@ -309,10 +309,11 @@ module card_core
     .sample_select(fc_sample_select), .delay_taps(fc_delay_taps)
   );
 
-  // Toggle on each Reset message for the link receivers
-  // The toggle is never reset, so that a fast-control reset cannot look like a Reset message.
-  always_ff @(posedge fc_clk)
-    if (reset_valid) sequence_toggle <= !sequence_toggle;
+  // Pass each Reset message to the link receivers with the last tag triggered before it
+  fc_sequence u_sequence (
+    .clk(fc_clk), .trigger_valid(trigger_valid), .trigger_tag(trigger_tag), .reset_valid(reset_valid),
+    .sequence_toggle(sequence_toggle), .sequence_tag(sequence_tag)
+  );
 
   // Messages toward the SRAM buffer; the receiver decodes at most one per cycle
   logic        message_source_valid;

@@ -61,7 +61,7 @@ module link_path (
     .raw_valid(raw_valid), .raw_sop(raw_sop), .raw_eop(raw_eop), .raw_data(raw_data),
     .aligned(aligned), .realign_count(realign_count), .code_error_count(code_error_count),
     .structure_error_count(structure_error_count), .misplaced_comma_count(misplaced_comma_count),
-    .sequence_toggle(1'b0), .pattern_clk(pattern_clk), .pattern_rst(pattern_rst),
+    .sequence_toggle(1'b0), .sequence_tag(24'd0), .pattern_clk(pattern_clk), .pattern_rst(pattern_rst),
     .hit_valid(hit_valid), .hit_data(hit_data), .hit_ready(1'b1), .hit_abort(hit_abort)
   );
 

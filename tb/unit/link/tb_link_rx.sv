@@ -14,6 +14,7 @@ module tb_link_rx;
   logic link_rst = 1'b1;
   logic pattern_rst = 1'b1;
   logic sequence_toggle = 1'b0;
+  logic [23:0] sequence_tag = '0;
 
   logic [3:0][3:0] lane_q;
   logic [3:0] delay_loadn;
@@ -595,13 +596,15 @@ module tb_link_rx;
     end
   end
 
-  // Send a Reset message and time the restart pulse in the link domain
+  // Send a Reset message with the last tag triggered before it, and time the restart
+  // pulse in the link domain
   int restart_latency = -1;
 
-  task automatic send_reset_message();
+  task automatic send_reset_message(input logic [23:0] last_tag);
     int waited;
     @(negedge link_clk);
     sequence_toggle <= !sequence_toggle;
+    sequence_tag <= last_tag;
     waited = 0;
     do begin
       @(negedge link_clk);
@@ -622,7 +625,8 @@ module tb_link_rx;
   // next sub-event, and tell whether it did so with no restart open before. Where the gap
   // is not known yet, toggle at K27.7, because the pulse then arrives ahead of header 1:
   // two words are never taken in consecutive cycles.
-  task automatic reset_with_header1(input logic [23:0] tag, output int gap, output int toggle_after, output logic hit);
+  task automatic reset_with_header1(input logic [23:0] tag, input logic [23:0] last_tag, output int gap,
+                                    output int toggle_after, output logic hit);
     int waited;
     int expected_gap;
     gap = -1;
@@ -645,7 +649,10 @@ module tb_link_rx;
     if (expected_gap > 0 && expected_gap >= restart_latency) toggle_after = expected_gap - restart_latency;
 
     for (int step = 0; step < 20; step++) begin
-      if (step == toggle_after) sequence_toggle <= !sequence_toggle;
+      if (step == toggle_after) begin
+        sequence_toggle <= !sequence_toggle;
+        sequence_tag <= last_tag;
+      end
       @(negedge link_clk);
       if (framer_takes_header1() && dut.receiver.frame_word[23:0] == tag) begin
         gap = step + 1;
@@ -965,7 +972,7 @@ module tb_link_rx;
     wait_drained(20000);
     $display("real losses checked");
 
-    // Reset message: old tags still follow, and the first jump after it starts the new sequence
+    // Reset message: old tags still follow, and the first other tag starts the new sequence
     structure_before = structure_error_count;
     restart_flagged = 0;
     test_case = "Reset message, late old sub-event: ";
@@ -973,7 +980,7 @@ module tb_link_rx;
     queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
     queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
     wait_drained(20000);
-    send_reset_message();
+    send_reset_message(tag + 2);
     queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 2);
     old_tag = tag + 2;
     tag = tag + 24'h000100;
@@ -991,7 +998,7 @@ module tb_link_rx;
     queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
     queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 2);
     wait_drained(20000);
-    send_reset_message();
+    send_reset_message(tag + 2);
     tag = tag + 24'h000200;
     queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
     queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 2);
@@ -1004,9 +1011,9 @@ module tb_link_rx;
     test_case = "two Reset messages: ";
     queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
     wait_drained(20000);
-    send_reset_message();
+    send_reset_message(tag + 1);
     wait_link(300);
-    send_reset_message();
+    send_reset_message(tag + 1);
     tag = tag + 24'h000300;
     queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
     queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 2);
@@ -1021,7 +1028,7 @@ module tb_link_rx;
     test_case = "Reset message, corrupt header 1: ";
     queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
     wait_drained(20000);
-    send_reset_message();
+    send_reset_message(tag + 2);
     tag = tag + 2;
     send_queue.push_back({1'b1, 3'b0, {4{K27_7}}});
     send_queue.push_back({4'b0, 16'd6, 8'h01, 8'h02});
@@ -1051,9 +1058,10 @@ module tb_link_rx;
     tag = tag + 1;
     restart_hit = 1'b0;
     for (int attempt = 1; attempt <= 4 && !restart_hit; attempt++) begin
+      old_tag = tag;
       tag = tag + 24'h000500;
       queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
-      reset_with_header1(tag, header_gap_taken, toggle_after, restart_hit);
+      reset_with_header1(tag, old_tag, header_gap_taken, toggle_after, restart_hit);
       wait_drained(20000);
       $display("Reset message with header 1, attempt %0d: toggle %0d cycles after K27.7, header 1 taken %0d cycles after K27.7, %s, new tag %h",
                attempt, toggle_after, header_gap_taken, restart_hit ? "pulse in the same cycle" : "pulse not in that cycle", tag);
@@ -1064,7 +1072,132 @@ module tb_link_rx;
     queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 3);
     wait_drained(20000);
     $display("Reset message with header 1 checked: skip to %h", 24'(tag + 2));
-    next_tag = tag + 4;
+    tag = tag + 3;
+
+    // Late old sub-event after a skipped tag: flagged for the skip, and the new sequence is not
+    test_case = "Reset message, late old sub-event after a skip: ";
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 2);
+    wait_drained(20000);
+    send_reset_message(tag + 4);
+    queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 4);
+    restart_flagged++;
+    old_tag = tag + 4;
+    tag = tag + 24'h000600;
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 2);
+    restart_flagged++;
+    wait_drained(20000);
+    $display("Reset message, late old sub-event after a skip checked: skip to old tag %h, new tag %h, skip to %h",
+             old_tag, tag, 24'(tag + 2));
+    tag = tag + 2;
+
+    // Two late old sub-events in order, the second on the last tag
+    test_case = "Reset message, late old sub-events in order: ";
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
+    wait_drained(20000);
+    send_reset_message(tag + 3);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 2);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 3);
+    old_tag = tag + 3;
+    tag = tag + 24'h000700;
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
+    wait_drained(20000);
+    $display("Reset message, late old sub-events in order checked: old tags up to %h, new tag %h",
+             old_tag, tag);
+    tag = tag + 1;
+
+    // Last old tag never sent by the crate
+    test_case = "Reset message, last old tag not sent: ";
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
+    wait_drained(20000);
+    send_reset_message(tag + 2);
+    old_tag = tag + 2;
+    tag = tag + 24'h000800;
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 2);
+    restart_flagged++;
+    wait_drained(20000);
+    $display("Reset message, last old tag not sent checked: old tag %h, new tag %h, skip to %h",
+             old_tag, tag, 24'(tag + 2));
+    tag = tag + 2;
+
+    // New sequence going on from the old tag, which leaves no tag old and flags its first skip
+    test_case = "Reset message, sequence going on from the old tag: ";
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 1);
+    wait_drained(20000);
+    send_reset_message(tag + 1);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 2);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag + 3);
+    queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 5);
+    restart_flagged++;
+    wait_drained(20000);
+    $display("Reset message, sequence going on from the old tag checked: last tag %h, skip to %h",
+             24'(tag + 1), 24'(tag + 5));
+    tag = tag + 5;
+
+    // Old tags across the wrap of the tag circle
+    test_case = "Reset message, old tags across the wrap: ";
+
+    // Start a sequence below the wrap
+    send_reset_message(tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), 24'hfffffd);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), 24'hfffffe);
+    wait_drained(20000);
+
+    // Send the late old sub-events, then the new sequence
+    send_reset_message(24'h000001);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), 24'hffffff);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), 24'h000000);
+    tag = 24'h000400;
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 2);
+    restart_flagged++;
+    wait_drained(20000);
+    $display("Reset message, old tags across the wrap checked: old tags ffffff and 000000, new tag %h, skip to %h",
+             tag, 24'(tag + 2));
+    tag = tag + 2;
+
+    // New tag between the ends of a wrapped old range, which is not old
+    test_case = "Reset message, new tag between wrapped ends: ";
+
+    // Start a sequence below the wrap
+    send_reset_message(tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), 24'hfffff0);
+    wait_drained(20000);
+
+    // Send the new sequence first, while the old range still wraps
+    send_reset_message(24'h000010);
+    tag = 24'h800000;
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 2);
+    restart_flagged++;
+    wait_drained(20000);
+    $display("Reset message, new tag between wrapped ends checked: old tags fffff1 to 000010, new tag %h, skip to %h",
+             tag, 24'(tag + 2));
+    tag = tag + 2;
+
+    // Late sub-event on the last old tag across the wrap, after two skipped tags
+    test_case = "Reset message, late last tag across the wrap: ";
+
+    // Start a sequence below the wrap
+    send_reset_message(tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), 24'hfffffe);
+    wait_drained(20000);
+
+    // Send the late last tag without ffffff and 000000, then the new sequence
+    send_reset_message(24'h000001);
+    queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), 24'h000001);
+    restart_flagged++;
+    tag = 24'h400000;
+    queue_subevent(6, 6, 1'b1, 1'b0, no_flags(), tag);
+    queue_subevent(6, 6, 1'b1, 1'b0, tag_order_only(), tag + 2);
+    restart_flagged++;
+    wait_drained(20000);
+    $display("Reset message, late last tag across the wrap checked: skip to old tag 000001, new tag %h, skip to %h",
+             tag, 24'(tag + 2));
+    next_tag = tag + 3;
 
     // Count the flagged sub-events of the section
     test_case = "Reset message: ";

@@ -15,6 +15,7 @@ module tb_link_scan;
   logic link_rst = 1'b1;
   logic pattern_rst = 1'b1;
   logic sequence_toggle = 1'b0;
+  logic [23:0] sequence_tag = '0;
 
   logic [3:0][3:0] lane_q;
   logic [3:0] delay_loadn;

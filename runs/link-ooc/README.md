@@ -264,3 +264,44 @@ these sources, so the 100 MHz link clocks there are not shown yet. Hold is not
 reported by these runs. The receiver needs 219 more flip-flops, 876 for the
 card. The worst path left is in `cdc_fifo`, which the Ethernet MAC, the SRAM
 buffer and the event builder use as well.
+
+## Old-tag range of the Reset message
+
+The receiver now takes the last tag triggered before a Reset message
+(`restart_tag`) and keeps the previous header's tag (`previous_tag`), and a
+registered bit marks a header whose tag lies after the previous tag and up to
+that last tag. Four 24-bit comparisons of the queue head and the two tags run
+side by side into that one register, so the framer reads a single bit. The
+restart pulse leaves one cycle after the tag is taken, so the comparisons
+always hold the new tag when it arrives.
+
+`make link-ooc` was run on the working tree with these files, seed 1, and
+with `LINK_OOC_SEED=2` and `LINK_OOC_SEED=3`, each with its own `LINK_OOC_DIR`.
+The counts before are a Yosys run of the previous sources with the same
+command:
+
+| Sources | LUT4 | CCU2C | FF | link_clk seed 1 | link_clk seed 2 | link_clk seed 3 |
+|---|---|---|---|---|---|---|
+| before | 964 | 135 | 1,234 | 194.5 | 185.1 | 188.4 |
+| after | 1,014 | 171 | 1,284 | 181.6 | 189.4 | 191.8 |
+
+```
+link_rx_fifo, seed 1:
+Info: Max frequency for clock 'pattern_clk': 221.24 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock    'link_clk': 181.59 MHz (PASS at 133.00 MHz)
+link_rx_fifo, seed 2:
+Info: Max frequency for clock 'pattern_clk': 227.01 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock    'link_clk': 189.43 MHz (PASS at 133.00 MHz)
+link_rx_fifo, seed 3:
+Info: Max frequency for clock 'pattern_clk': 227.53 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock    'link_clk': 191.75 MHz (PASS at 133.00 MHz)
+```
+
+The clocks are in MHz, and the frequencies before are those of the previous
+section, not run again. On all three seeds the worst link-clock path ends in
+the receiver's room check (`room_for_two`), from the hit FIFO's write pointer
+or its synchronized read pointer through the level's carry chain, which was
+not changed. The new comparisons are not on it. The fast-control
+receiver was not changed and gave 152.3, 157.5 and 160.2 MHz. The receiver
+grows by about 120 logic-cell positions and 50 flip-flops, some 480
+positions over the four links.
