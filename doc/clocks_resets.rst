@@ -260,11 +260,6 @@ Reset sources
      - As above, into the six pattern synchronizers
      - Two pattern-clock edges after the 16 cycles
 
-Each link source goes into two synchronizers, ``g_link_reset[n].u_reset``
-for the receiver and ``u_remote_reset`` for the register bridge's far half,
-the link registers and the raw stream at the SRAM buffer, because these lie
-across the die from the receiver.
-
 The link clock monitors and the RXC monitor are never reset themselves, so
 a pattern or system reset does not reset a link or the PHY receive domain.
 The fast-control domain and the system domain have no register reset,

@@ -2561,10 +2561,8 @@ are out of reset.
 
 A domain whose units lie far apart on the die has several synchronizers of
 the same source, one next to each unit, so that no reset net crosses the
-die. Each link has one for its receiver and one for its register bridge,
-its registers and its raw stream at the SRAM buffer. The pattern domain has
-one per sector chain, one for the event builder and one for its registers.
-The system domain has one each for the SRAM
+die. The pattern domain has one per sector chain, one for the event builder
+and one for its registers. The system domain has one each for the SRAM
 buffer, the MAC, the stack, the register bus with the flash updater, and
 the BUSY logic, and the fast-control domain one for the receiver and one for
 the decision sender. Copies of one source can release one cycle apart. No
@@ -2578,7 +2576,7 @@ buffer the core, the SRAM port and each of the four raw inputs. A copy is
 one flip-flop in a scope of its own and carries a keep attribute, because
 synthesis merges flip-flops of one source that sit in one vector. The
 reset copy check (``scripts/check_reset_copies.py``) reads the netlist of
-the whole card and fails when one of the 32 reset registers is missing or
+the whole card and fails when one of the 28 reset registers is missing or
 shares its net with another.
 
 ==============  ===============================  ===================================

@@ -5,8 +5,8 @@ TOP_PACKAGES := rtl/pkg/card_pkg.sv rtl/lib/code8b10b_pkg.sv $(filter-out rtl/pk
 TOP_RTL := $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES) rtl/io_ring/%,$(sort $(wildcard rtl/*/*.sv)))
 TOP_PRIMITIVES := $(filter-out tb/prim/card_io_tb.sv,$(sort $(wildcard tb/prim/*.sv)))
 TOP_LPF := constraints/card.lpf
-# Committed seed, one that met every clock in the last release run (runs/full-pnr/)
-TOP_SEED ?= 4
+# Committed seed, one that met every clock in full place and route of the present RTL (runs/full-pnr/)
+TOP_SEED ?= 1
 TOP_SEEDS ?= 1 2 3 4
 TOP_READ = read_verilog -lib -specify +/ecp5/cells_sim.v; read_slang $(YOSYS_DATDIR)/ecp5/cells_bb.v
 

@@ -16,7 +16,6 @@ EXPECTED = (
      "u_core.u_bus_reset.cdc_hold", "u_core.u_phy_rx_reset.cdc_hold",
      "u_core.u_sram.core_rst", "u_core.u_sram.port_rst"]
     + [f"u_core.g_link_reset[{s}].u_reset.cdc_hold" for s in SECTORS]
-    + [f"u_core.g_link_reset[{s}].u_remote_reset.cdc_hold" for s in SECTORS]
     + [f"u_core.g_sector[{s}].u_sector_reset.cdc_hold" for s in SECTORS]
     + [f"u_core.g_sector[{s}].fitter_rst" for s in SECTORS]
     + [f"u_core.u_sram.g_raw[{s}].raw_rst" for s in SECTORS]

@@ -129,11 +129,7 @@ module card_core
   // Link clock monitors and link resets
   logic [3:0] link_down;
   logic [3:0] link_rst;
-  logic [3:0] link_remote_rst;
 
-  // Give the receiver a synchronizer of its own and another to the link-domain logic across the
-  // die (register bridge, link registers, raw streams at the SRAM buffer). One synchronizer for
-  // both was placed between them and limited the right-hand links in full place and route.
   for (genvar sector = 0; sector < NUM_SECTORS; sector++) begin : g_link_reset
     link_clock_monitor u_monitor (
       .link_clk(link_clk[sector]), .clk(pattern_clk), .down(link_down[sector])
@@ -141,10 +137,6 @@ module card_core
     cdc_reset_sync u_reset (
       .clk(link_clk[sector]), .rst_in(link_down[sector] || register_link_reset[sector]),
       .rst_out(link_rst[sector])
-    );
-    cdc_reset_sync u_remote_reset (
-      .clk(link_clk[sector]), .rst_in(link_down[sector] || register_link_reset[sector]),
-      .rst_out(link_remote_rst[sector])
     );
   end
 
@@ -226,7 +218,7 @@ module card_core
 
     // Registers of the link
     link_regs u_link_regs (
-      .clk(link_clk[sector]), .rst(link_remote_rst[sector]),
+      .clk(link_clk[sector]), .rst(link_rst[sector]),
       .reg_valid(far_reg_valid[sector]), .reg_address(far_reg_address[sector]),
       .reg_write(far_reg_write[sector]), .reg_write_data(far_reg_write_data[sector]),
       .reg_done(far_reg_done[sector]), .reg_read_data(far_reg_read_data[sector]),
@@ -458,7 +450,7 @@ module card_core
     logic [31:0] data;
 
     always_ff @(posedge link_clk[sector]) begin
-      if (link_remote_rst[sector]) valid <= 1'b0;
+      if (link_rst[sector]) valid <= 1'b0;
       else valid <= raw_valid[sector];
       sop <= raw_sop[sector];
       eop <= raw_eop[sector];
@@ -482,7 +474,7 @@ module card_core
   logic        readout_ready;
 
   sram_buffer_top u_sram (
-    .link_clk(link_clk), .link_rst(link_remote_rst),
+    .link_clk(link_clk), .link_rst(link_rst),
     .raw_valid(raw_sink_valid), .raw_sop(raw_sink_sop), .raw_eop(raw_sink_eop),
     .raw_data(raw_sink_data), .link_aligned(link_aligned),
     .pattern_clk(pattern_clk), .pattern_rst(evb_pattern_rst),
@@ -625,7 +617,7 @@ module card_core
     .bus_write(bus_write), .bus_write_data(bus_write_data), .bus_done(bus_done),
     .bus_error(bus_error), .bus_read_data(bus_read_data),
     .far_clk({phy_rx_clk, pattern_clk, fc_clk, link_clk}),
-    .far_rst({phy_rx_rst, pattern_rst, fc_rst, link_remote_rst}),
+    .far_rst({phy_rx_rst, pattern_rst, fc_rst, link_rst}),
     .far_reg_valid(far_reg_valid), .far_reg_address(far_reg_address),
     .far_reg_write(far_reg_write), .far_reg_write_data(far_reg_write_data),
     .far_reg_done(far_reg_done), .far_reg_read_data(far_reg_read_data),
