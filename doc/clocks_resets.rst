@@ -389,10 +389,10 @@ to arrive within one receiving period of the earliest arrival of its toggle
 (bridge settling).
 
 The figures below come from run 21 of the full place-and-route record, at
-commit 56c28b9, on seeds 1 to 4. Release 1.3 (run 33) passes the same check
-on all four seeds, with worst slacks of 6.174 ns on the Gray pointer bits,
-2.688 ns on the bridge payloads and 7.661 ns on the LUT RAM data, but its
-per-path figures were not listed. The worst figure of each crossing below is the largest routed delay plus setup
+commit 56c28b9, on seeds 1 to 4. Release 1.4 (run 36) passes the same check
+on its three routed seeds, with worst slacks of 5.159 ns on the Gray pointer
+bits, 2.493 ns on the bridge payloads and 7.560 ns on the LUT RAM data, and
+its per-path figures were listed only for the Reset message's tag. The worst figure of each crossing below is the largest routed delay plus setup
 of any of its bits on any of the four seeds. The check was run again on the
 routed files of run 21 with ``--list 100000``, which lists every bounded
 path. Its summary lines matched the record on all four seeds.
@@ -492,7 +492,7 @@ path. Its summary lines matched the record on all four seeds.
        ``g_sector[n].u_link.restart_tag`` on the toggle's edge). Reset
        messages are at least 0.5 µs apart, so no answer is needed.
      - 10.0 ns, and bridge settling
-     - Not routed yet
+     - 4.105 ns (link 2, seed 1, run 36)
    * - link n, pattern
      - system
      - Link aligned and link down, for the pending count

@@ -80,36 +80,38 @@ the rest of the card's 85.7%.
 Committed placement
 -------------------
 
-The placement of release 1.3 (run 33 of the full place-and-route record,
-seed 4) puts each sector in its own quarter: sectors 0 and 1 on the left
+The placement of release 1.4 (run 36 of the full place-and-route record,
+seed 1) puts each sector in its own quarter: sectors 0 and 1 on the left
 with their links, and sectors 2 and 3 likewise on the right. The stack and
 MAC sit under the PHY pins in the upper middle, the event builder and
 fast-control receiver right of the die centre between sectors 2 and 3, and
 the SRAM buffer in the lower middle between the two lower sectors.
 
-.. image:: ../runs/full-pnr/placement-run33.png
+.. image:: ../runs/full-pnr/placement-run36.png
 
 The picture shows sectors 0 to 3 in red, orange, green and blue (link
 receiver pale, pattern unit full, fitter between), the event builder and
 fast-control receiver in purple, the stack and MAC in teal, the SRAM buffer
 in brown and the I/O cells in dark grey.
 
-=============  =========  ==========  =========  =========
-Clock (MHz)    Seed 1     Seed 2      Seed 3     Seed 4
-=============  =========  ==========  =========  =========
-pattern, 90    92.0       96.6        94.4       100.0
-fast control   123.5      109.7       123.1      124.5
-links, worst   105.6      102.0       106.5      106.4
-system, 125    123.0      139.0       123.2      128.7
-PHY receive    187.2      180.1       161.7      171.2
-=============  =========  ==========  =========  =========
+=============  =========  ==========  ===========  =========
+Clock (MHz)    Seed 1     Seed 2      Seed 3       Seed 4
+=============  =========  ==========  ===========  =========
+pattern, 90    100.9      109.9       not routed   102.9
+fast control   119.8      120.6       not routed   119.9
+links, worst   117.6      103.1       not routed   96.9
+system, 125    143.3      134.9       not routed   141.9
+PHY receive    179.6      173.9       not routed   172.9
+=============  =========  ==========  ===========  =========
 
-Seeds 1 to 3 routed in 759 to 930 s and seed 4 in 2,247 s. Seeds 1 and 3
-miss the system clock on a path of the Ethernet transmit builder, from its
-word slot through the load enable into the reset input of a read pointer.
-The worst pattern and link paths still start at a reset synchronizer
-placed away from the unit that it resets (event builder, link 2), but they
-pass on every seed.
+Seeds 4, 2 and 1 spent 809, 1,355 and 1,827 s in the router, and the limit
+of 3,600 s stopped seed 3 in routing. Seed 4 misses links 2 and 3 on a path from the link's
+reset synchronizer, which sits at the left of the die between the receiver
+on the right edge and the link's register bridge and raw stream. The worst
+pattern, link and fast-control paths of the other seeds also start at reset
+synchronizers placed away from the units that they reset, and they pass.
+A second synchronizer per link (run 35) left three seeds unrouted, so it
+is not used.
 
 Without a floorplan the static placer keeps each sector chain together but
 not on its link's side: in seed 1 of run 24, sector 1 sat on the right and
@@ -220,11 +222,12 @@ which stops nextpnr after the script.
 Open points
 -----------
 
-* Two of the four seeds of release 1.0 meet every clock. Seeds 1 and 3 miss
-  by 0.2% (link 2) and 0.8% (pattern clock), each on a path that starts at
-  a reset synchronizer which has no block to hold it near its unit (the
-  link reset synchronizers and the event builder's pattern reset). A
-  registered copy next to each unit was not tried.
+* Two of the four seeds of release 1.4 meet every clock. Seed 4 misses
+  links 2 and 3 by 3.1% and 0.3% on a path that starts at a link reset
+  synchronizer, which has no block to hold it near its unit, and seed 3
+  does not finish routing in 3,600 s. A second synchronizer per link was
+  tried and left three seeds unrouted (run 35). A registered copy of the
+  reset next to each unit was not tried.
 * router2 did not finish on the ``blocks`` placement of seeds 2 and 1. The
   overuse that it left lies on the SRAM buffer's nets, whose EBRs sit
   between the lower pattern units. The flow uses router1.

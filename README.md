@@ -52,7 +52,7 @@ target's line gives its wall time and processor time. `make list-tests`
 lists the targets in that order: lint of every unit and of the whole card,
 the model tests and table checks, the unit testbenches of every unit with
 their planted faults, the bit-exact pattern and fitter benches, the
-top-level testbench (24 of its 46 runs, in three parts side by side), the
+top-level testbench (26 of its 48 runs, in three parts side by side), the
 loopback benches of its pin models, the planted-fault table (33 rows, judged
 six at a time), the constraint check and its self-test on bad cases, the
 I/O-ring place and route, the timing budget and document checks, the stream
@@ -74,62 +74,62 @@ Targets outside CI:
 
 | Target | Run | Record |
 |---|---|---|
-| `make release` | Every release check from a clean checkout of one commit, with a summary that names the commit | `runs/release/release-1.3.md`, `release-1.2.md`, `release-1.1.md`, `release-1.0.md` |
-| `make full-pnr` | Whole card on seeds 1, 2, 3 and 4 (4 committed) with the blocks floorplan and router1, each seed stopped after 3,600 s: Fmax per clock, routed-delay and hold check per seed, the release timing criterion, placement picture, bitstream | `runs/full-pnr/` |
+| `make release` | Every release check from a clean checkout of one commit, with a summary that names the commit | `runs/release/release-1.4.md`, `release-1.3.md`, `release-1.2.md`, `release-1.1.md`, `release-1.0.md` |
+| `make full-pnr` | Whole card on seeds 1, 2, 3 and 4 (1 committed) with the blocks floorplan and router1, each seed stopped after 3,600 s: Fmax per clock, routed-delay and hold check per seed, the release timing criterion, placement picture, bitstream | `runs/full-pnr/` |
 | `make unit-util` | Utilization of each unit synthesized alone | `runs/full-pnr/` |
 | `make efficiency`, `efficiency-pivot-mark` | Finding efficiency on 20,004 tracks; the pivot-mark trial | `runs/efficiency/` |
 | `make fit-quality` | Residuals and pulls of the fit | `runs/fit-quality/` |
 | `make model` | Murphi models of the decision order, the register replay rules and the SRAM buffer's order (needs Debian's rumur) | `runs/murphi/` |
 | `make io-ring-seeds` | I/O ring on seeds 2 to 4 | `runs/io-ring/` |
 | `make link-ooc`, `pattern-ooc`, `fitter-ooc`, `evb-ooc`, `evb-fc-ooc`, `eth-mac-ooc`, `eth-stack-ooc`, `sram-ooc`, `regs-ooc`, `flash-ooc` | Units alone, out of context | `runs/*-ooc/`, `runs/flash/` |
-| `make tb-top-full`, `tb-top-planted` | All 46 top-level runs; the top-level checks against planted faults | `doc/verification.rst` |
+| `make tb-top-full`, `tb-top-planted` | All 48 top-level runs; the top-level checks against planted faults | `doc/verification.rst` |
 | `make unit-pattern-long`, `unit-fitter-long` | Bit-exact unit runs on generated events | |
 | `make link-planted`, `evb-planted`, `eth-stack-planted`, `sram-planted` | Planted faults of the units that are too slow for CI | |
 | `make tb-top-rates` | Full-length rate run of the whole card at 50 kHz | `runs/rates/` |
 | `make release-netlist`, `release-netlist-plant` | Smoke tests of the synthesized netlist: 20 events with hits on every sector in Verilator (`make release-smoke`, `release-smoke-plant` alone) and the idle run in Icarus; the four-state run, `release-xcheck`, is in CI | `runs/release/` |
 | `make release-link-path` | One sector link synthesized alone and run against its RTL in Verilator, about a minute | `runs/release/` |
-| `make coverage` | Line coverage of the RTL by the 46 top-level runs, checked against 90% | `runs/coverage/` |
+| `make coverage` | Line coverage of the RTL by the 48 top-level runs, checked against 90% | `runs/coverage/` |
 | `make flash-image` | Flash image with the golden image and jump page, and its check | |
 | `make full-pnr-floorplan`, `floorplan-check-test` | A floorplan plan (`FLOORPLAN_TRIAL=`) on two seeds; the floorplan script's checks on changed copies | `runs/floorplan/` |
 | `make reset-copies-check` | The reset copy check of the netlist, and a netlist with two copies merged, which must fail | |
 | `make results` | Every long target of this table but the netlist smoke test, the flash image and the floorplan trial | |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 4630fae, and its image identifier reads 0x48540103.
-It mends two faults of release 1.2 that show when the sub-events and the
-reject of the last old tag reach the card after a Reset message. The link
-receivers left that late sub-event unchecked and then flagged the first
-sub-event of the new sequence, so every sector of the first new tag was
-INCOMPLETE and each link counted a structure error. The SRAM buffer counted
-the late reject again in `UNKNOWN`. A receiver now starts the new sequence
-at the first header after the Reset that is not one above the previous tag,
-and the buffer takes an old event's own decision off its queue. The new run
-`fc_reset_late_subevent` shows both (`runs/tb-top/`). `make release` ran on
-a clean clone of 4630fae and passed all 13 of its targets
-(`runs/release/release-1.3.md`). The commits after it add a unit-test
-section and change only documents and run records. The release criteria of
-the requirements stand as follows.
+Release 1.4 is commit eafacfb, and its image identifier reads 0x48540104.
+It mends a fault of release 1.3 in the link receivers' tag-order check
+after a Reset message. A late sub-event of the last old tag that followed a
+tag which its crate had skipped was taken as the start of the new sequence,
+so the first sub-event of the new sequence was flagged and its sector
+reported INCOMPLETE. A new sequence that went on from the old tag left its
+next skip unflagged. Each receiver now gets the last tag triggered before
+the Reset and treats a header as old while its tag lies after the previous
+tag and no later than that last tag. The new runs `fc_reset_late_skip` and
+`fc_reset_continued_skip` fail on release 1.3 and pass now
+(`runs/tb-top/`). The committed seed is now 1, because seed 4 missed two
+links on this RTL (`runs/full-pnr/`, runs 34 to 36). `make release` ran on
+a clean clone of eafacfb (`runs/release/release-1.4.md`). The commits after
+it change only documents and run records. The release criteria of the
+requirements stand as follows.
 
-| Release criterion | Figure at 4630fae | Record |
+| Release criterion | Figure at eafacfb | Record |
 |---|---|---|
-| Full-length runs in Verilator show the stated rates | 50.00 kHz of triggers, 49.99 kHz of decisions, SRAM writes 177.31 MB/s and reads 86.72 MB/s at 95.34% bus efficiency, readout 24.95 kHz and 87.64 MB/s, longest decision 49.14 us (seed 1); seed 2 passes too | `make tb-top-rates`, `runs/release/release-1.3.md` |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others, all four reported | met: seed 4 (committed) and seed 2 meet every clock with the routed-delay and hold check passing; seeds 1 and 3 miss the system clock at 123.0 and 123.2 MHz | `runs/full-pnr/`, run 33 |
+| Full-length runs in Verilator show the stated rates | 50.00 kHz of triggers, 49.99 kHz of decisions, SRAM writes 177.31 MB/s and reads 86.72 MB/s at 95.34% bus efficiency, readout 24.95 kHz and 87.64 MB/s, longest decision 49.14 us (seed 1); seed 2 passes too | `make tb-top-rates`, `runs/release/release-1.4.md` |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, all four reported | met: seed 1 (committed) and seed 2 meet every clock with the routed-delay and hold check passing; seed 4 misses links 2 and 3 at 96.9 and 99.7 MHz, and seed 3 did not finish routing in 3,600 s | `runs/full-pnr/`, run 36 |
 | Every port has its pin and I/O standard | constraint check and I/O ring pass | `make constraints-check io-ring` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every crossing in the clock and reset plan; 279 Gray pointer bits, 554 bridge payload bits and 84 LUT RAM data bits within their limits on all four seeds | `doc/clocks_resets.rst`, run 33 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every crossing in the clock and reset plan; 279 Gray pointer bits, 650 bridge payload bits and 84 LUT RAM data bits within their limits, and 15 bridge payloads settled, on the three routed seeds | `doc/clocks_resets.rst`, run 36 |
 | Each external interface has a timing budget, assumed figures marked | every budget closes with positive margin on its assumed figures | `make budgets-check`, `doc/timing_budgets.rst` |
-| The testbench covers 90% of the RTL's lines | 94.1% (4,551 of 4,834 lines) over the 46 top-level runs, all passing | `runs/coverage/` |
-| Smoke test on the synthesized netlist | 20 events with hits on every sector: 12 accepted events read out bit for bit, 141 segments compared with the model, decisions and event records equal to the RTL's; the idle run in Icarus equals the RTL's | `make release-netlist`, `runs/release/release-1.3.md` |
+| The testbench covers 90% of the RTL's lines | 94.1% (4,563 of 4,846 lines) over the 48 top-level runs, all passing | `runs/coverage/` |
+| Smoke test on the synthesized netlist | 20 events with hits on every sector: 12 accepted events read out bit for bit, 141 segments compared with the model, decisions and event records equal to the RTL's; the idle run in Icarus equals the RTL's | `make release-netlist`, `runs/release/release-1.4.md` |
 | Four-state run shows no unknown control output after reset | passes, BUSY asserted from 0.001 us | `make release-xcheck` |
-| The bitstream packs | seed 4's bitstream packs, and the flash image with the golden image and jump page passes its check | run 33, `make flash-image` |
+| The bitstream packs | seed 1's bitstream packs, and the flash image with the golden image and jump page passes its check | run 36, `make flash-image` |
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | written | `doc/pins.rst`, `doc/clocks_resets.rst`, `doc/floorplan.rst` |
 | Ports and registers specified, with the outcome where requests meet | written | `doc/interface.rst` |
 
-The goals beyond the criterion are missed (known issue 4): the committed
-seed's system clock is 2.9% faster than required, not 5% (pattern 100.0,
-fast control 124.5, links 106.4 at worst, system 128.7, PHY receive
-171.2 MHz), and two seeds of four meet every clock, not three. Release 1.1
-(44e457a, `runs/release/release-1.1.md`) met both goals with seed 1.
+The committed seed's goal is met: every clock is at least 12.1% faster
+than required (pattern 100.9, fast control 119.8, links 117.6 at worst,
+system 143.3, PHY receive 179.6 MHz). The goal of three seeds of four is
+missed (known issue 4), as in release 1.3: two seeds meet every clock.
 
 ## Status
 
@@ -140,39 +140,39 @@ gives the commit that it ran on.
 
 | Target | Figure | Record |
 |---|---|---|
-| Finding efficiency at least 95% at the 200-hit average, duplicates counted as misses | 96.37% of 20,004 tracks, no duplicate, at a stated mean of 2 tracks per sector event, at 4630fae | `runs/efficiency/`, `make efficiency` |
-| Fit pulls near 1 (RMS pull of x0, y0, tx and ty at most 1.3) | 1.244, 1.212, 1.219 and 1.194 on 20,000 tracks (1.03 with the true sides), at 4630fae | `runs/fit-quality/` |
+| Finding efficiency at least 95% at the 200-hit average, duplicates counted as misses | 96.37% of 20,004 tracks, no duplicate, at a stated mean of 2 tracks per sector event, at eafacfb | `runs/efficiency/`, `make efficiency` |
+| Fit pulls near 1 (RMS pull of x0, y0, tx and ty at most 1.3) | 1.244, 1.212, 1.219 and 1.194 on 20,000 tracks (1.03 with the true sides), at eafacfb | `runs/fit-quality/` |
 | Fitter within 300 cycles per candidate, no solve per trial | 267.2 cycles back to back | `make fitter-sim`, `runs/fitter-ooc/` |
 | Average 200-hit event inside 1,200 pattern cycles | 214.8 cycles per event of `short.evt` (6 cycles per rejected seed, 8 per accepted) | `make unit-pattern` (test `cycles`) at 1583c10 |
 | 600-hit single-sector bursts without dead time | 750.8 input cycles per 600-hit sub-event against 1,356.8 of link time, and every 600-hit event inside its own link time | `make unit-pattern` (test `burst`) at 1583c10 |
 | Pattern unit out of context at 120 MHz | 134.5, 147.1, 140.3 and 134.7 MHz on seeds 1 to 4 | `runs/pattern-ooc/`, run 23 |
 | Fitter out of context at 120 MHz | 130.6 and 126.0 MHz on seeds 1 and 2 | `runs/fitter-ooc/` |
-| Link receiver out of context at 133 MHz | 194.5, 185.1 and 188.4 MHz on seeds 1 to 3, every decision registered; fast-control receiver 157.3 and 142.3 MHz | `runs/link-ooc/` |
+| Link receiver out of context at 133 MHz | 181.6, 189.4 and 191.8 MHz on seeds 1 to 3, every decision registered; fast-control receiver 152.3, 157.5 and 160.2 MHz | `runs/link-ooc/` |
 | Event builder out of context at 120 and 133 MHz | 137.8 to 147.7 MHz on four seeds; its fast-control half 148.9 to 158.9 MHz | `runs/evb-ooc/`, `runs/evb-fc-ooc/` |
 | MAC and UDP stack out of context at 167 MHz | MAC 175.3 MHz (system) and 173.4 MHz (PHY receive) on seed 1 at 109eb16; stack with its readout FIFO 175.5 and 181.5 MHz on seeds 1 and 2 | `runs/eth-mac-ooc/`, `runs/eth-stack-ooc/`, `runs/rates/burst-and-readout.md` |
 | A single bit error that forms a comma costs one flagged sub-event, not a realignment | 202 isolated flips and 8 misplaced commas: no realignment, the sub-event flagged, the next ones clean; a real loss realigns in 0.35 ms | `make link-rx-test` |
 | Link realigned within 1 ms | first good sub-event 371.5 us after the clock returned (`r4_link_clock_stop`) | `make tb-top-full` |
 | A sector back after 155 skipped tags, or a long outage, holds up no other sector | longest wait 144 and 243 cycles against the 1,024-cycle hold | `make evb-test` (`skip_return`, `outage_return`) |
 | Decisions in tag order, one per tag, within 100 us | every top-level run; 96.58 us at worst in the event-builder test `burst_silent` | `make tb-top-full`, `make evb-test` |
-| Stated rates in a full-length run of the whole card | as in the release table, no raw word or segment record lost | `make tb-top-rates`, release 1.3 |
+| Stated rates in a full-length run of the whole card | as in the release table, no raw word or segment record lost | `make tb-top-rates`, release 1.4 |
 | Accepted events read out bit for bit, rejected events freed, accept at 10 ms, expiry at 12 ms | raw records and segments compared with the links and the model | `make tb-top-full` (`readout_half_accepted`, `rejected_freed`, `accept_10ms`, `expiry_12ms`) |
 | Readout after a fast-control reset bounded | every event accepted after the reset reaches the host within 1.2 ms of its trigger (270 us at worst), where it waited for the 12 ms expiry before | `fc_reset_readout` in `make tb-top-full` |
 | Readout of 25 kHz of 200-hit events (80 MB/s) | 36.8 kHz and 121.5 MB/s in 9,000-byte datagrams, 35.1 kHz in 1,500-byte datagrams, at the stack's ports | `make eth-stack-test` (test `rate`) |
-| Register access: a write runs at most once, replies match their requests, the session word shows a reset | replay model of 11,822,096 states without error at 4630fae; top-level tests `r7_r18_registers` and `register_map` (every register of the map read, and written where writable) | `runs/murphi/replay.md`, `make ci` (both tests) |
-| A K27.7 word with one corrupt lane, a stopped link clock and a Reset before a new tag sequence lose or hold no data, and no sub-event or decision around a Reset is flagged or counted in error | `link_marker_error`, `link_clock_stop_status`, `link_clock_stop_record`, `fc_reset_sequence`, `fc_reset_skipped_tag`, `fc_reset_tag_order`, `fc_reset_tag_order_silent` and `fc_reset_late_subevent` pass at 4630fae. The first five failed on release 1.0, `fc_reset_tag_order`, `fc_reset_tag_order_silent` and both `fc_reset` runs, which now expect no flag, on release 1.1, and `fc_reset_late_subevent` on release 1.2 | `runs/tb-top/`, `make tb-top` |
+| Register access: a write runs at most once, replies match their requests, the session word shows a reset | replay model of 11,822,096 states without error at eafacfb; top-level tests `r7_r18_registers` and `register_map` (every register of the map read, and written where writable) | `runs/murphi/replay.md`, `make ci` (both tests) |
+| A K27.7 word with one corrupt lane, a stopped link clock and a Reset before a new tag sequence lose or hold no data, no sub-event or decision around a Reset is flagged or counted in error, and a skipped tag is flagged once on either side of a Reset | `link_marker_error`, `link_clock_stop_status`, `link_clock_stop_record`, `fc_reset_sequence`, `fc_reset_skipped_tag`, `fc_reset_tag_order`, `fc_reset_tag_order_silent`, `fc_reset_late_subevent`, `fc_reset_late_skip` and `fc_reset_continued_skip` pass at e992d8c. The first five failed on release 1.0, `fc_reset_tag_order`, `fc_reset_tag_order_silent` and both `fc_reset` runs, which now expect no flag, on release 1.1, `fc_reset_late_subevent` on release 1.2, and the last two on release 1.3 | `runs/tb-top/`, `make tb-top` |
 | MDIO, the MAC's receive errors and the SRAM buffer's late and unknown records tested at the pins | `mdio`, `mac_rx_errors`, `sram_late_records` | `make tb-top-full`, `doc/verification.rst` |
 | A stopped or reset domain never blocks the host | `r3_register_errors` and an access in the first cycle after each domain's reset (`reset_*_access`) | `make tb-top-full` |
 | Golden image and jump sector never written | the flash image check fails on four bad images; ten protected program and erase attempts refused with no chip select; top-level `flash_update` | `make flash-image-test flash-test`, `make tb-top-full` |
-| SRAM buffer order model-checked | 5,844,113 states, no error, no deadlock (one sector, see the known issues), at 4630fae | `runs/murphi/sram.md` |
-| Decision order model-checked | 11,169,424 states, no error, no deadlock, at 4630fae | `runs/murphi/` |
+| SRAM buffer order model-checked | 5,844,113 states, no error, no deadlock (one sector, see the known issues), at eafacfb | `runs/murphi/sram.md` |
+| Decision order model-checked | 11,169,424 states, no error, no deadlock, at eafacfb | `runs/murphi/` |
 | Pin plan routed and frozen | every clock of the I/O ring met on four seeds, bitstream packs | `runs/io-ring/` |
 | SRAM interface from I/O-cell registers, its budget closed at both ends | all 61 SRAM pins registered in their I/O cells; setup margins +0.591, +0.291 and +2.998 ns, hold +3.745, +3.201 and +0.243 ns, bus hand-over +0.301 and +2.872 ns | `doc/specification.rst`, `make budgets-check` |
 | RGMII receive not closed on an assumed clock-tree delay | DELAYG cells in `SCLK_ALIGNED` mode (50 taps, checked in the I/O ring's bitstream) against the device's aligned window: +0.668 and +0.432 ns | `doc/timing_budgets.rst`, `runs/budgets/rgmii-receive.md` |
-| Routed crossing delays and hold | as in the release table; hold worst slack 0.317 to 0.359 ns on the four seeds | `runs/full-pnr/`, run 33 at 4630fae |
-| Every clock of the whole card on the committed seed and one other, at 86% of the logic cells | as in the release table; 72,159 logic cells (86.3%) | `runs/full-pnr/`, run 33 at 4630fae |
+| Routed crossing delays and hold | as in the release table; hold worst slack 0.317 ns on each of the three routed seeds | `runs/full-pnr/`, run 36 at eafacfb |
+| Every clock of the whole card on the committed seed and one other, at 87% of the logic cells | as in the release table; 72,734 logic cells (87.0%) | `runs/full-pnr/`, run 36 at eafacfb |
 | Reset copies of the units kept apart by synthesis | 28 reset registers on nets of their own, checked in every synthesis | `top-synth`, `make reset-copies-check` |
 | Planted faults caught | 32 of 32 counted rows (28 RTL, 4 constraint and flow), 10 of them over the MAC, UDP stack, register bus, flash updater and SRAM buffer, M023 listed as equivalent, and both constraint rows caught by the I/O ring and the constraint check | `make mutation` in CI |
-| Testbench covers 90% of the RTL's lines | 94.1% of 4,834 lines over the 46 top-level runs, all passing, at 4630fae | `make coverage`, `runs/coverage/` |
+| Testbench covers 90% of the RTL's lines | 94.1% of 4,846 lines over the 48 top-level runs, all passing, at eafacfb | `make coverage`, `runs/coverage/` |
 | A 20-trigger burst at 0.5 us while readout drains a backlog | no raw word or segment record lost, every event read out bit for bit | `r14_r23_burst_backlog` in `make tb-top-full`, `runs/rates/burst-and-readout.md` |
 | CI within twenty minutes | 6 min 42 s for all 58 targets on a clean clone of 6ba214e | `runs/ci/`, run 12 |
 
@@ -181,7 +181,7 @@ gives the commit that it ran on.
 Missed targets:
 
 1. **Size.** Several units exceed their estimates (`make unit-util`,
-   `runs/*-ooc/`): the link receiver takes 1,307 LUT positions (929 LUT4)
+   `runs/*-ooc/`): the link receiver takes 1,562 LUT positions (1,014 LUT4)
    and 5 EBRs against 1,000 and 2, the EBRs for a 2,048-word hit FIFO that
    a trigger burst needs; the fitter 4,693 LUTs, 12 EBRs and 31 multipliers
    against 2,000, 2 and 20, because of the left-right search; the SRAM
@@ -189,10 +189,10 @@ Missed targets:
    the raw FIFOs were planned from the spare EBRs, and the record FIFO
    takes 4 for a burst); the MAC and stack together about 4,200 LUT4 and
    12 EBRs against 3,000 and 8. The pattern unit (6,552 LUT positions
-   against 7,000) is within its estimate. The whole card at 4630fae
-   synthesizes to 51,299 LUT4, 6,346 carry cells, 733 LUT RAM cells,
-   47,157 flip-flops, 161 of the 208 EBRs and 124 of the 156 multipliers,
-   and fills 86.3% of the logic cells after placement (run 33). The
+   against 7,000) is within its estimate. The whole card at eafacfb
+   synthesizes to 51,538 LUT4, 6,490 carry cells, 733 LUT RAM cells,
+   47,405 flip-flops, 161 of the 208 EBRs and 124 of the 156 multipliers,
+   and fills 87.0% of the logic cells after placement (run 36). The
    estimates are not design goals, and nothing was padded or cut to meet
    them.
 2. **Efficiency at higher track counts.** 96.4% at the stated mean of 2
@@ -207,34 +207,35 @@ Missed targets:
    seeds miss the third of margin over the system clock, on the engine's
    execute flags into its count and pending enables (6.19 ns, 4.79 ns of
    routing). Release 1.0's sources reached 153.8 and 167.3 MHz (run 31).
-   In the whole card of release 1.3 the system clock closes on seeds 2 and
-   4 and misses on seeds 1 and 3, on a path of the Ethernet transmit
-   builder, not of the SRAM buffer (run 33).
+   In the whole card of release 1.4 the system clock closes on the three
+   routed seeds with at least 7.9% to spare, its worst paths in the flash
+   updater and the Ethernet stack, not in the SRAM buffer (run 36).
 
-4. **Margin goals of the floorplan.** The committed seed's system clock is
-   2.9% faster than required (128.7 MHz) against the goal of 5%, and two
-   seeds of four meet every clock against the goal of three (run 33, the
-   RTL of release 1.3). Seeds 1 and 3 miss the system clock at 123.0 and
-   123.2 MHz. On all four seeds its worst path runs in the Ethernet
-   transmit builder from `slot` through the next-word readiness and the
-   load enable `fill` into the reset input of a read pointer, nine LUT
-   levels with 5.5 to 5.8 ns of routing (8.13 ns on seed 1). The stack
-   alone reaches about 181 MHz out of context, so the full card's
-   placement adds the routing. The stack was not changed for this release,
-   and the path was not shortened. The pattern clock and the links still
-   have their worst paths at reset synchronizers that the floorplan leaves
-   free to drift from their units, but they pass on every seed of run 33;
-   in run 32 (release 1.2) they made seeds 1 and 3 miss. A registered copy
-   of each reset next to its unit was not tried. Release 1.1 met both goals
-   with seed 1. No region constraint is used: three attempts (regions with
-   the heap placer, fixed blocks with small regions, small regions alone)
-   did not finish placement, because the static placer has no region term
-   in its global placement and the heap placer's legaliser gave up inside
-   the regions (`runs/floorplan/`). The flow fixes the block RAM and
-   multiplier sites instead. The release criterion, the committed seed and
-   one other, is met.
+4. **Margin goals of the floorplan.** Two seeds of four meet every clock
+   against the goal of three (run 36, the RTL of release 1.4), as in
+   release 1.3. The committed seed 1 meets the goal of 5% on every clock
+   (12.1% on the pattern clock at worst). Seed 4 misses links 2 and 3 at
+   96.9 and 99.7 MHz and seed 3 did not finish routing in 3,600 s. The
+   worst paths of the links, of the pattern clock on seed 1 and of the
+   fast-control clock on seed 2 start at reset synchronizers that the
+   floorplan leaves free to drift from their units. On seed 4 each link's
+   one synchronizer sat at the left of the die, between its receiver on the
+   right edge and its register bridge and raw stream, with 5.4 and 5.2 ns
+   of routing into the hit FIFO's write side (run 34). A second
+   synchronizer per link, so that the receiver's has only local loads, was
+   tried in run 35: seeds 1, 2 and 4 then did not finish routing in
+   3,600 s and seed 3 missed the system clock, so it was taken back and
+   seed 1 committed instead. Release 1.3 had 2.9% on the committed seed's
+   system clock, on the Ethernet transmit builder, and release 1.1 met both
+   goals. No region constraint is used: three attempts (regions with the
+   heap placer, fixed blocks with small regions, small regions alone) did
+   not finish placement, because the static placer has no region term in
+   its global placement and the heap placer's legaliser gave up inside the
+   regions (`runs/floorplan/`). The flow fixes the block RAM and multiplier
+   sites instead. The release criterion, the committed seed and one other,
+   is met.
 
-Failing tests: in release 1.3 every check of `make release` passed (`runs/release/release-1.3.md`). Outside CI and the release, `make link-planted` fails on two rows that can no longer be planted (item 22).
+Failing tests: in release 1.4 every check of `make release` passed (`runs/release/release-1.4.md`). Outside CI and the release, `make link-planted` fails on two rows that can no longer be planted (item 22).
 
 Weaknesses found and left in place:
 
@@ -279,12 +280,11 @@ Weaknesses found and left in place:
     event still holds, and a record of the old sequence that arrives once
     its sector's cursor has reached the new events is compared by value and
     can close a new slot (`doc/interface.rst`; no run sends one). A link
-    receiver starts the new tag sequence at the first header after the Reset
-    whose tag is not one above the previous one. A new sequence that goes on
-    from the old tag keeps that restart open, so the next tag-order fault of
-    that link is not flagged, and a late old sub-event that is itself out of
-    order is taken as the start, so the first new one is flagged; no run
-    sends either. The fast-control domain resets only when PLL_UR loses
+    receiver that has no previous tag when the Reset arrives (after its
+    alignment, or after a sub-event with a corrupt header) takes its first
+    header after the Reset as the start of the new sequence, so a late old
+    sub-event there is taken as the start and the first new one is flagged;
+    no run sends one. The fast-control domain resets only when PLL_UR loses
     lock, and a stopped fast-control clock counts only if the PLL drops
     lock, which was checked with the testbench's PLL model only.
 12. The host utility reassembles about 8,000 events per second, so it is a

@@ -267,3 +267,28 @@ lines) the header that starts a new sequence was taken 184 times and
 `tag_order` was set 3 times, and the line of the SRAM buffer's decision pop
 in `rtl/sram/sram_core.sv` (94.0%) is hit. The table of missed lines above
 belongs to ffc2c2a and was not read again.
+
+## Release 1.4 run
+
+`make coverage` ran as part of the release run of commit eafacfb, in a clean
+clone. All 48 runs of `TB_TOP_CI` and `TB_TOP_LONG` passed, among them the
+new `fc_reset_late_skip` and `fc_reset_continued_skip`. The target took
+1,102 s with the build, and the longest runs were `expiry_12ms` (675 s)
+and `accept_10ms` (552 s).
+
+```
+Total coverage (4825/5337) 90.00%
+coverage_report: total line coverage 94.1% (4563 of 4846 lines in 47 files)
+coverage_report: PASS at least 90%
+coverage: runs failed: none
+coverage: runs without coverage: none
+coverage: PASS
+```
+
+The new lines are all hit. In `rtl/link/link_rx.sv` (95.2%, 422 of 443
+lines) `tag_order` was set 5 times, the line that marks a header as the
+start of a new sequence ran 198 times (it runs for every header that is
+not old, with or without a restart open), and both branches of the old-tag
+comparison ran. The 8 lines of
+`rtl/fc/fc_sequence.sv` are hit. The table of missed lines above belongs to
+ffc2c2a and was not read again.

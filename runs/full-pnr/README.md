@@ -1338,3 +1338,151 @@ flash image with it passes its check. No ECO or patch script exists for
 this layout or an earlier one.
 
 ![Placement, run 33, seed 4](placement-run33.png)
+
+## Run 34: old-tag range of the Reset message, one reset synchronizer per link
+
+Run 34 is `make full-pnr` in the working checkout on the RTL of f1e0822,
+whose link receivers compare each header after a Reset message with the last
+tag triggered before it. The flow is that of run 33, with seed 4 committed.
+The netlist has 51,538 LUT4 (239 more than run 33), 6,490 carry cells, 733
+LUT RAM cells, 47,405 flip-flops, 161 EBRs and 124 multipliers, and
+placement filled 72,734 logic cells (87.0%).
+
+| Clock | Required | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| pattern_clk | 90.0 MHz | 100.9 MHz | 109.9 MHz | not routed | 102.9 MHz |
+| fc_clk_pll | 100.0 MHz | 119.8 MHz | 120.6 MHz | not routed | 119.9 MHz |
+| link_clk_div[0] | 100.0 MHz | 125.1 MHz | 133.1 MHz | not routed | 121.7 MHz |
+| link_clk_div[1] | 100.0 MHz | 141.7 MHz | 156.6 MHz | not routed | 149.2 MHz |
+| link_clk_div[2] | 100.0 MHz | 139.5 MHz | 103.1 MHz | not routed | 96.9 MHz (fail) |
+| link_clk_div[3] | 100.0 MHz | 117.6 MHz | 128.2 MHz | not routed | 99.7 MHz (fail) |
+| phy_rx_clk | 125.0 MHz | 179.6 MHz | 173.9 MHz | not routed | 172.9 MHz |
+| system_clk | 125.0 MHz | 143.3 MHz | 134.9 MHz | not routed | 141.9 MHz |
+| Router1 time | | 1,881 s | 1,389 s | stopped at 3,600 s | 816 s |
+
+Seeds 1 and 2 meet every clock, and the committed seed misses links 2 and
+3, so the release criterion is not met. Seed 3 was still routing when the
+3,600 s limit stopped it, with about 500 arcs overused. On seed 4 both link
+paths start at the link's one reset synchronizer, which the placer put at
+(32,63) and (30,76) on the left of the die, between the receiver on the
+right edge and the register bridge, link registers and raw stream near the
+register bus and the SRAM buffer. The route to the hit FIFO's write side
+takes 5.4 and 5.2 ns:
+
+```
+10.32 ns (8.23 routing) g_link_reset[2].u_reset.cdc_hold -> g_sector[2].u_link.receiver.room_for_two/DI   link 2, seed 4 (fail)
+10.03 ns (8.05 routing) g_link_reset[3].u_reset.cdc_hold -> g_sector[3].u_link.receiver.room_for_two/DI   link 3, seed 4 (fail)
+```
+
+This is the drift of runs 27 to 33, which the floorplan leaves free because
+it fixes only block RAMs and multipliers. The routed-delay and hold check
+passes on seeds 1, 2 and 4. It counts 650 bridge payload bits and 15
+bridge payloads, 96 bits and one payload more than run 33, which are the
+Reset message's tag into the four receivers (worst 4.105 ns against
+10.0 ns, link 2 on seed 1):
+
+```
+check_routed_delays: bridge payload: 650 endpoints, worst slack 2.493 ns, 0 over their limit
+check_routed_delays: bridge settling: 15 payloads, worst margin 3.772 ns, 0 late
+check_routed_delays: hold: 118694 register inputs, worst slack 0.317 ns, 0 violations
+check_release_timing: committed seed 4 does NOT meet the criterion; other seeds meeting it: 1, 2
+```
+
+The fix, in e992d8c, gives each receiver a synchronizer of its own and puts
+the register bridge's far half, the link registers and the raw stream on a
+second synchronizer of the same source (`g_link_reset[n].u_remote_reset`).
+The committed seed was not changed to one that passed. Run 35 is the
+release run with that fix.
+
+![Placement, run 34, seed 4](placement-run34.png)
+
+## Run 35: a second reset synchronizer per link (taken back)
+
+Run 35 is the `full-pnr` target of `make release` on a clean clone of
+e992d8c, which gives each link receiver a reset synchronizer of its own and
+puts the register bridge's far half, the link registers and the raw stream
+on a second one. The netlist has 51,584 LUT4, 6,490 carry cells, 47,413
+flip-flops, 161 EBRs and 124 multipliers, and placement filled 72,780 logic
+cells (87.0%). The target took 3,625 s.
+
+Only seed 3 finished routing (947 s). The 3,600 s limit stopped seeds 1, 2
+and 4 in router1 with 296 to 419 arcs overused and 566 to 637 nets still
+to route:
+
+```
+seed 1: 500000 |   111992     379628 |  364   636 |       326|     115.03    2529.43|
+seed 2: 484000 |   102676     372933 |  419   566 |        77|     422.00    2412.66|
+seed 4: 472000 |    98741     365292 |  296   637 |      2963|       6.43    2519.36|
+```
+
+Seed 3 met every clock but the system clock (pattern 91.2, fast control
+119.9, links 106.4 at worst, system 112.8 (fail), PHY receive 128.9 MHz).
+Its worst paths all start at reset synchronizers away from their units, the
+system clock's at the register bus's into a bridge (8.86 ns, 7.10 ns of
+routing), the pattern clock's at the event builder's and the PHY receive
+clock's at the MAC's. The routed-delay and hold check passed on seed 3 (650
+bridge payload bits, 15 settled payloads, hold worst slack 0.317 ns). The
+committed seed has no routed result, so no picture or bitstream was made.
+
+The second synchronizer did not help, so it was taken back and seed 1,
+which met every clock in run 34, is committed (eafacfb). A change of one
+register per link moved the placement far enough that three seeds stopped
+routing, so the card at 87% of its logic cells stays this sensitive.
+Region constraints would hold the synchronizers, but three region attempts
+did not finish placement (`runs/floorplan/`).
+
+## Run 36: release 1.4
+
+Run 36 is the `full-pnr` target of `make release` on a clean clone of
+eafacfb, whose RTL is that of run 34, with seed 1 committed. The netlist
+and every result of run 34 came out again: the same clocks on seeds 1, 2
+and 4, and seed 3 stopped in routing at 3,600 s. The router took 1,827,
+1,355 and 809 s on seeds 1, 2 and 4. The target took 3,676 s.
+
+| Clock | Required | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| pattern_clk | 90.0 MHz | 100.9 MHz | 109.9 MHz | not routed | 102.9 MHz |
+| fc_clk_pll | 100.0 MHz | 119.8 MHz | 120.6 MHz | not routed | 119.9 MHz |
+| link_clk_div[0] | 100.0 MHz | 125.1 MHz | 133.1 MHz | not routed | 121.7 MHz |
+| link_clk_div[1] | 100.0 MHz | 141.7 MHz | 156.6 MHz | not routed | 149.2 MHz |
+| link_clk_div[2] | 100.0 MHz | 139.5 MHz | 103.1 MHz | not routed | 96.9 MHz (fail) |
+| link_clk_div[3] | 100.0 MHz | 117.6 MHz | 128.2 MHz | not routed | 99.7 MHz (fail) |
+| phy_rx_clk | 125.0 MHz | 179.6 MHz | 173.9 MHz | not routed | 172.9 MHz |
+| system_clk | 125.0 MHz | 143.3 MHz | 134.9 MHz | not routed | 141.9 MHz |
+
+```
+check_routed_delays: Gray pointer bit: 279 endpoints, worst slack 6.190 ns, 0 over their limit
+check_routed_delays: bridge payload: 650 endpoints, worst slack 2.964 ns, 0 over their limit
+check_routed_delays: LUT RAM FIFO data: 84 endpoints, worst slack 7.560 ns, 0 over their limit
+check_routed_delays: bridge settling: 15 payloads, worst margin 4.068 ns, 0 late
+check_routed_delays: hold: 118694 register inputs, worst slack 0.317 ns, 0 violations
+check_release_timing: committed seed 1 meets the criterion; other seeds meeting it: 2
+check_release_timing: goal of 5% on every clock of the committed seed met; goal of three seeds of four not met (2 of 4)
+```
+
+These are seed 1's lines. The check passes on seeds 1, 2 and 4, with hold
+worst slack 0.317 ns on each. Run again with `--list 100000`, it gives the
+Reset message's tag into the receivers at 4.105 ns at worst (link 2, seed
+1), 2.936 ns on seed 2 and 2.933 ns on seed 4, against 10.0 ns. The release
+criterion is met, and so is the goal of 5% on every clock of the committed
+seed (12.1% on the pattern clock at worst). The goal of three seeds of four
+is missed.
+
+| Committed seed | Release 1.3 (run 33, seed 4) | Release 1.4 (run 36, seed 1) |
+|---|---|---|
+| pattern_clk | 100.0 MHz | 100.9 MHz |
+| fc_clk_pll | 124.5 MHz | 119.8 MHz |
+| links, worst | 106.4 MHz | 117.6 MHz |
+| system_clk | 128.7 MHz | 143.3 MHz |
+| phy_rx_clk | 171.2 MHz | 179.6 MHz |
+| smallest margin | 2.9% | 12.1% |
+| seeds meeting every clock | 2 of 4 | 2 of 4 |
+
+The worst paths of seed 1 start at reset synchronizers away from their
+units on the pattern clock (the event builder's, 9.91 ns with 8.26 ns of
+routing) and on the links, and its system clock's worst path now lies in
+the flash updater. The bitstream of seed 1 packs (`ecppack --compress`,
+1,760,402 bytes), and the flash image with it passes its check. No ECO or
+patch script exists for this layout or an earlier one.
+
+![Placement, run 36, seed 1](placement-run36.png)

@@ -1,5 +1,47 @@
 # Top-level testbench runs
 
+## A skipped tag on either side of the Reset message
+
+Two runs were added from the specification's rule for the old tags of a
+Reset message. `fc_reset_late_skip` triggers 0x66E8B6 to 0x66E8B8 10 us
+apart with link 1 silent for 0x66E8B7, sends a Reset right behind the
+trigger of 0x66E8B8 and releases that tag's sub-events 1.001 to 1.023 us
+after the Reset's check byte, rejects all three, then triggers and accepts
+0xE6E99B to 0xE6E99D. `fc_reset_continued_skip` rejects 0x3B7A15 to 0x3B7A17
+with every sub-event sent before the Reset, then accepts 0x3B7A18 to
+0x3B7A1B, which go on from the old tag, with link 2 silent for 0x3B7A19.
+Both expect the skipped tag MISSING, the next sub-event on that link
+flagged once (INCOMPLETE, one structure count), and every other sector
+good.
+
+| RTL | `fc_reset_late_skip` | `fc_reset_continued_skip` |
+|---|---|---|
+| 07a30eb (release 1.3 receivers) | FAIL (13 s) | FAIL (14 s) |
+| f1e0822 (old-tag range) | PASS (14 s) | PASS (13 s) |
+
+On 07a30eb link 1 took the late 0x66E8B8 as the start of the new sequence
+and flagged 0xE6E99B instead, and link 2 left its skip in the new sequence
+unflagged:
+
+```
+tag 15133083 (0xe6e99b): flags 01, sectors bad 2, late 0, 4 segments
+error: link 1 STRUCTURE_ERROR_COUNT went from 0 to 0 over tags 6744246 (0x66e8b6) to 6744248 (0x66e8b8), expected a rise of 1
+error: tag 15133083 (0xe6e99b): sector 1 marked bad (INCOMPLETE)
+fc_reset_continued_skip: FAIL tag 3897882 (0x3b7a1a): sector 2 follows the skip of 3897881 (0x3b7a19) and reported good, expected INCOMPLETE for its tag order (and 3 more)
+```
+
+On f1e0822 both pass, on seeds 1 to 3, as do the five earlier Reset runs.
+The runs log when each receiver opens its restart after the Reset's check
+byte (130 to 140 ns; 121 to 130 ns on 07a30eb, one link cycle less) and
+when header 1 of the first new sub-event reaches the tag check (231 to
+266 ns after its K27.7 starts at the pins, later on links with three
+symbols of lane skew than with two). Both runs are in the CI subset, in
+`make tb-top-1` and `tb-top-2`. The CI subset also passed, together with
+`r4_link_clock_stop`, `r20_link_alignment` and `reset_link_access`, on the
+working tree of e992d8c, whose second link reset synchronizer was later
+taken back, and all 48 runs passed in the coverage run of release 1.4
+(eafacfb).
+
 ## Register reset values in CI
 
 `register_map` reads every defined register of blocks 0 to 11 at idle and
