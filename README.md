@@ -63,12 +63,12 @@ device by nextpnr's packer (`--pack-only`). The synthesis runs
 `sector_pattern`, `segment_fitter` and the rest of the card as three Yosys
 runs side by side and joins them into one netlist (`mk/top.mk`).
 
-A CI run on a clean clone of 6ba214e, whose RTL is that of release 1.3,
-took 6 minutes 42 seconds on 15 cores, with all 58 targets passed and
+A CI run on a clean clone of 389d3d5, whose RTL is that of release 1.4,
+took 6 minutes 29 seconds on 15 cores, with all 58 targets passed and
 nothing else running. The longest targets were the planted-fault table
-(332 s), the first part of the top-level testbench with its build (292 s)
-and the synthesis and packing of the whole card (241 s) (`runs/ci/`,
-run 12).
+(318 s), the first part of the top-level testbench with its build (280 s)
+and the synthesis and packing of the whole card (227 s) (`runs/ci/`,
+run 13).
 
 Targets outside CI:
 
@@ -174,7 +174,7 @@ gives the commit that it ran on.
 | Planted faults caught | 32 of 32 counted rows (28 RTL, 4 constraint and flow), 10 of them over the MAC, UDP stack, register bus, flash updater and SRAM buffer, M023 listed as equivalent, and both constraint rows caught by the I/O ring and the constraint check | `make mutation` in CI |
 | Testbench covers 90% of the RTL's lines | 94.1% of 4,846 lines over the 48 top-level runs, all passing, at eafacfb | `make coverage`, `runs/coverage/` |
 | A 20-trigger burst at 0.5 us while readout drains a backlog | no raw word or segment record lost, every event read out bit for bit | `r14_r23_burst_backlog` in `make tb-top-full`, `runs/rates/burst-and-readout.md` |
-| CI within twenty minutes | 6 min 42 s for all 58 targets on a clean clone of 6ba214e | `runs/ci/`, run 12 |
+| CI within twenty minutes | 6 min 29 s for all 58 targets on a clean clone of 389d3d5 | `runs/ci/`, run 13 |
 
 ### Known issues
 

@@ -242,3 +242,24 @@ PASS tb-top-3 (161 s, processor 157 s)
 
 The cause of the slower targets was not looked into. `tb-top-1` and
 `mutation` did not change and also took 17 to 21% longer.
+
+## Run 13: release 1.4 with its two new top-level runs
+
+`.ci/run` on a clean clone of 389d3d5, whose RTL is that of release 1.4
+(eafacfb), passed 58 of 58 targets in 6 min 29 s with an empty `HOME` and
+nothing else running. The top-level testbench now runs 26 of its 48 runs in
+CI (`fc_reset_late_skip` in `tb-top-1` and `fc_reset_continued_skip` in
+`tb-top-2`), and `link-rx-test` holds seven new Reset cases (28 s). The
+planted rows M006 and M012 of `rtl/link/link_rx.sv`, whose lines lie lower
+in the file than when they were drawn, were caught. The longest targets:
+
+```
+PASS mutation (318 s, processor 2067 s)
+PASS tb-top-1 (280 s, processor 275 s)
+PASS top-pack (227 s, processor 229 s)
+PASS eth-mac-planted (183 s, processor 725 s)
+PASS pattern-sim (170 s, processor 109 s)
+PASS release-xcheck (153 s, processor 88 s)
+PASS tb-top-3 (149 s, processor 147 s)
+58 passed, 0 failed
+```
